@@ -1,0 +1,260 @@
+Specification
+=============
+
+The ``cpm_detector`` block is the noncoherent soft detector of a satellite
+telemetry burst receiver. It takes complex baseband samples of a quaternary
+multi-h CPM burst from the channelizer and returns two 6-bit log-likelihood
+ratios (LLRs) per symbol to the LDPC decoder. A per-survivor front end forms
+correlations, references and branch metrics in real time, one symbol every 32
+core cycles. A sliding-window max-log BCJR back end then runs a forward
+recursion and two backward recursions over windows of stored branch metrics
+and emits the LLRs in symbol order.
+
+The ports and registers are given in the interface specification. This
+document fixes the signal model, the arithmetic, the schedule and the
+physical plan. The reference model (``model/cpm_model.py``) follows it bit for
+bit, and the testbench compares every LLR with the model.
+
+Signal model
+------------
+
+Symbols are quaternary. A symbol index ``c`` in 0 to 3 stands for the symbol
+value ``a = 2c - 3`` (-3, -1, +1, +3). The two bits of a symbol are Gray
+mapped:
+
+====  =====  ========  ========
+c     a      first bit second bit
+====  =====  ========  ========
+0     -3     0         0
+1     -1     0         1
+2     +1     1         1
+3     +3     1         0
+====  =====  ========  ========
+
+The modulation index of symbol ``k`` of a burst is ``m_k / 16``, where ``m_k``
+is H0 for even ``k`` and H1 for odd ``k`` (4 and 5 by default). Symbol -1,
+which precedes the burst, takes H1.
+
+The receiver uses a raised-cosine frequency pulse two symbols long (2RC). Its
+phase response is ``q(t) = t/4 - sin(pi t) / (4 pi)`` for ``0 <= t <= 2``
+symbols, so that ``q(2) = 1/2``. The waveform of symbol ``k`` depends on the
+pair ``(c[k-1], c[k])``, which is the waveform index ``w = 4 c[k-1] + c[k]``,
+and on the two indices ``m[k-1]`` and ``m[k]``.
+
+Sample ``n`` (0 to 3) of a symbol is taken at ``t = (n + 0.5) / 4`` symbols
+into it. The phase tables hold ``round(4096 q(t))``:
+
+===  =====================  =========================
+n    Q0[n], ``q(t)``         Q1[n], ``q(1 + t)``
+===  =====================  =========================
+0    3                       1277
+1    83                      1709
+2    339                     1965
+3    771                     2045
+===  =====================  =========================
+
+The phase of sample ``n`` of waveform ``w`` in units of 2 pi / 256 is
+
+``p = ((m[k-1] a[k-1] Q1[n] + m[k] a[k] Q0[n] + 128) >> 8) mod 256``
+
+where ``>>`` is an arithmetic shift. The reference samples are
+``C[p] = round(127 cos(2 pi p / 256))`` and ``S[p] = round(127 sin(2 pi p / 256))``.
+
+The phase accumulated by completed pulses before symbol ``k`` is
+``Theta[k] = (pi/16) sum of m[i] a[i] for i <= k-2``. Every phase of the
+trellis is therefore a multiple of pi/16, held as a 5-bit index ``theta``
+(0 to 31). The phasor table is ``PC[theta] = round(2047 cos(pi theta / 16))``
+and ``PS[theta] = round(2047 sin(pi theta / 16))``.
+
+Arithmetic
+----------
+
+All right shifts are arithmetic (rounding toward minus infinity). ``sat_n``
+clips to the range of an n-bit two's complement number. The widths below hold
+every value without overflow. The model checks each bound.
+
+Correlations
+~~~~~~~~~~~~
+
+A sample is ``(rI, rQ)``, two 10-bit values. For symbol ``k`` and waveform
+``w`` the correlator forms
+
+``accI = sum over n of (rI[n] C[p] + rQ[n] S[p])``
+
+``accQ = sum over n of (rQ[n] C[p] - rI[n] S[p])``
+
+and the correlation is ``z = (accI >> 4, accQ >> 4)``, two 16-bit values.
+
+Term rotation
+~~~~~~~~~~~~~
+
+A correlation enters a reference rotated into the fixed frame by the
+survivor's phase ``theta``:
+
+``uI = (zI PC[theta] + zQ PS[theta]) >> 11``
+
+``uQ = (zQ PC[theta] - zI PS[theta]) >> 11``
+
+``u`` is two 16-bit values. The same function is applied when a term leaves
+the reference, so that the removal cancels exactly.
+
+References
+~~~~~~~~~~
+
+Each trellis state ``s = 4 c[k-2] + c[k-1]`` has a survivor with
+
+- a path metric ``PM`` (12 bits),
+- a phase index ``theta`` (5 bits), which is ``Theta[k]`` of its path,
+- a reference ``R`` (two 20-bit values), the sum of the terms ``u`` of its
+  last ``N - 1`` symbols, and
+- a history of those ``N - 1`` terms, each kept as its waveform index (4 bits)
+  and its phase index (5 bits).
+
+N is the observation window, OBS_LEN, 2 to 8 (8 by default). At the start of
+a burst every state has ``PM = 0``, ``theta = 0``, ``R = 0`` and an empty
+history.
+
+Each term leaves the reference exactly as it entered, so on a noise-free
+burst at a fixed carrier phase the metric of the correct branch stays within
+one step of its value (109 to 110 with the reset values) however long the
+burst is. Only the rounding of the samples moves it.
+
+Rotated references and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference is rotated into the frame of the current symbol only on its way
+to the branch metrics:
+
+``RrI = (RI PC[theta] - RQ PS[theta]) >> 15``
+
+``RrQ = (RQ PC[theta] + RI PS[theta]) >> 15``
+
+``Rr`` is two 16-bit values. The branch from state ``s = 4x + b`` with new
+symbol ``c`` goes to ``s' = 4b + c`` and uses the correlation with waveform
+index ``w = s'``. Its metric is
+
+``lambda = sat_8((zI[s'] RrI[s] + zQ[s'] RrQ[s]) >> MS)``
+
+where MS is METRIC_SHIFT (18 by default). With 10-bit samples at half scale
+and N = 8, the correct branch is then near 110.
+
+Survivor update
+~~~~~~~~~~~~~~~
+
+For each destination state ``s' = 4b + c`` of symbol ``k``:
+
+1. ``PM'(s') = max over x of (PM(4x + b) + lambda(x, s')) - Mprev``, where
+   ``Mprev`` is the largest of the 16 path metrics before the update. A tie
+   goes to the lowest ``x``. The chosen state is ``s* = 4x* + b``.
+2. ``theta'(s') = (theta(s*) + m[k-1] (2b - 3)) mod 32``.
+3. ``u_new = rotate(z[s'], theta(s*))``.
+4. Once symbol ``k`` has ``N - 1`` earlier symbols in the burst
+   (``k >= N - 1``), the oldest history entry of ``s*`` (waveform ``w_old``
+   of symbol ``k - N + 1``, phase ``theta_old``) leaves:
+   ``u_old = rotate(z[k - N + 1][w_old], theta_old)``, with the correlation
+   read back from the history RAM. Before that, ``u_old = 0``.
+5. ``R'(s') = R(s*) + u_new - u_old``.
+6. The history of ``s'`` is that of ``s*`` without its oldest entry (once it
+   holds ``N - 1``), with ``(s', theta(s*))`` added as the newest.
+7. ``Rr'(s')`` is ``R'(s')`` rotated by ``theta'(s')`` as above, for the
+   metrics of symbol ``k + 1``.
+
+Metric words
+~~~~~~~~~~~~
+
+The metric bank word of symbol ``k`` and destination ``s'`` holds
+``lambda(x, s')`` for ``x = 0`` to 3 in bytes 0 to 3 (``x = 0`` in bits 7:0).
+Its address in the bank is ``16 p + s'``, where ``p`` is the symbol's place
+in its window.
+
+BCJR recursions
+~~~~~~~~~~~~~~~
+
+The recursions use the stored metrics ``gamma_k(x, s') = lambda(x, s')``.
+State metrics are 12-bit two's complement values and are never saturated,
+because their spread is bounded by two symbols of metrics. The sums that form
+``M[c]`` and ``L`` are 14 bits. For each state ``s = 4x + b``:
+
+- Forward: ``alpha[k+1](s') = max over x of (alpha[k](4x + b) + gamma_k(x, s')) - max over s of alpha[k](s)``.
+  ``alpha`` is 0 for every state at the start of a burst. This is the same
+  recursion as the front end's path metrics.
+- Backward: ``beta[k](4x + b) = max over c of (gamma_k(x, 4b + c) + beta[k+1](4b + c)) - max over s of beta[k+1](s)``.
+- LLR: ``M[c] = max over x and b of (alpha[k](4x + b) + gamma_k(x, 4b + c) + beta[k+1](4b + c))``.
+  The first bit's LLR is ``max(M[0], M[1]) - max(M[2], M[3])`` and the
+  second bit's is ``max(M[0], M[3]) - max(M[1], M[2])``. Each is
+  ``sat_6(L >> LS)``, where LS is LLR_SHIFT (2 by default). A positive LLR
+  favours a 0 bit.
+
+A burst is cut into windows of W symbols (BCJR_LEN, 16 to 32, 32 by default);
+the last window holds the remainder and may be short. For window ``j``:
+
+- The forward recursion starts from the ``alpha`` at the end of window
+  ``j - 1``, or from zeros in the first window, and stores ``alpha[k]`` of
+  every symbol in a forward-metric RAM.
+- The warm-up recursion runs backward over window ``j + 1`` from
+  ``beta = 0`` at its end and gives ``beta`` at its start. No warm-up runs
+  over the first window of a burst, because no window of that burst comes
+  before it to use the result.
+- The final recursion runs backward over window ``j`` from that warm-up
+  result, or from ``beta = 0`` when ``j`` is the last window of the burst,
+  and forms the LLRs.
+
+Burst framing
+-------------
+
+A burst is the samples from one with TUSER set to one with TLAST set. Four
+samples make a symbol. The framing rules below decide which symbols belong to
+a burst. The LLRs of a burst depend only on its symbols and its settings, so
+the model follows these rules and no timing.
+
+- A sample with TLAST that is the last of a symbol ends the burst with that
+  symbol.
+- A sample with TLAST elsewhere ends the burst with its last complete symbol.
+  The incomplete symbol is dropped and FRAMING_ERR is set.
+- A sample with TUSER while a burst is open ends that burst the same way
+  (FRAMING_ERR) and starts a new one.
+- A sample with no burst open and no TUSER is discarded (FRAMING_ERR).
+- A burst that reaches BURST_LEN symbols without TLAST ends there
+  (LENGTH_ERR). With BURST_LEN at 0 the limit is 65,535 symbols, the range of
+  the symbol counter. The samples that follow are discarded without error up
+  to and including the next sample with TLAST, and a sample with TUSER among
+  them starts a new burst.
+- With BURST_LEN not 0, a burst that ends with fewer symbols for any reason
+  also sets LENGTH_ERR.
+- A window whose first sample finds no free metric bank ends the burst with
+  the window before it (OVERRUN). The rest of the burst is discarded as after
+  a BURST_LEN cut. A first sample with TUSER can find no free bank only while
+  another burst is open, and then gives a burst with no symbol (OVERRUN).
+- A burst with no complete symbol gives no LLR.
+
+The first LLR of a burst carries llr_tuser and the last carries llr_tlast.
+
+Schedule
+--------
+
+Rates
+~~~~~
+
+The core clock is 76.8 MHz, eight times the 9.6 MS/s sample rate. The sample
+port accepts at most one sample in eight cycles, so a symbol takes at least 32
+cycles and the output rate is 2.4 Msymbol/s, 4.8 Mb/s.
+
+A metric lane is one complex correlator MAC and one branch-metric unit.
+LANES lanes do the 16 MACs of a sample in ``ceil(16 / LANES)`` cycles, as the
+sample arrives, and the 64 branch metrics of a symbol in
+``ceil(64 / LANES)`` cycles.
+
+Survivor loop
+~~~~~~~~~~~~~
+
+[derived once the RTL pipeline depths are fixed]
+
+Slots and flush
+~~~~~~~~~~~~~~~
+
+[derived once the sequencer is built]
+
+Physical plan
+-------------
+
+[derived from the first synthesis]

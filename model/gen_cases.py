@@ -164,7 +164,7 @@ def stall_short():
 
 def stall_long():
     case = Case(110)
-    case.burst(192, esn0_db=10.0)
+    case.burst(320, esn0_db=10.0)
     case.burst(40, esn0_db=10.0)
     case.overrun_burst = 0
     return case

@@ -1,0 +1,1308 @@
+`timescale 1ns/1ps
+
+module cpm_detector_tb;
+
+  // the design keeps its own LANES unless the run script defines BENCH_LANES
+  parameter int LANES = 3;
+
+  localparam int MAX_SAMPLES = 16384;
+  localparam int MAX_LLRS    = 8192;
+  localparam int MAX_BURSTS  = 64;
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_INDEX       = 12'h004;
+  localparam logic [11:0] ADDR_WINDOW      = 12'h008;
+  localparam logic [11:0] ADDR_BURST_LEN   = 12'h00C;
+  localparam logic [11:0] ADDR_SCALE       = 12'h010;
+  localparam logic [11:0] ADDR_STATUS      = 12'h014;
+  localparam logic [11:0] ADDR_BURST_COUNT = 12'h018;
+
+  localparam int CONFIG_LOADED = 0;
+  localparam int LOAD_PENDING  = 1;
+  localparam int BUSY          = 2;
+  localparam int CFG_ERR       = 8;
+  localparam int FRAMING_ERR   = 9;
+  localparam int LENGTH_ERR    = 10;
+  localparam int OVERRUN       = 11;
+
+  localparam real PCLK_PERIOD_NS  = 20.0;
+  localparam real LOAD_LIMIT_NS   = 400.0;
+  localparam int  FLUSH_LIMIT     = 3200;
+  localparam real SYMBOL_LIMIT    = 32.0;
+  localparam int  SHORT_STALL     = 400;
+  localparam int  LONG_STALL      = 6000;
+  localparam int  DRAIN_CYCLES    = 3400;
+  localparam real DRIVE_DELAY     = 1.0;
+
+  // ports
+  logic        clk;
+  logic        rst_n;
+  logic        pclk;
+  logic        presetn;
+  logic [31:0] sample_tdata;
+  logic        sample_tvalid;
+  logic        sample_tready;
+  logic        sample_tuser;
+  logic        sample_tlast;
+  logic [15:0] llr_tdata;
+  logic        llr_tvalid;
+  logic        llr_tready;
+  logic        llr_tuser;
+  logic        llr_tlast;
+  logic        apb_sel;
+  logic        apb_enable;
+  logic        apb_write;
+  logic [11:0] apb_addr;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        test_mode;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+`ifdef BENCH_LANES
+  cpm_detector #(.LANES(LANES)) dut (
+`else
+  cpm_detector dut (
+`endif
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .sample_tdata  (sample_tdata),
+    .sample_tvalid (sample_tvalid),
+    .sample_tready (sample_tready),
+    .sample_tuser  (sample_tuser),
+    .sample_tlast  (sample_tlast),
+    .llr_tdata     (llr_tdata),
+    .llr_tvalid    (llr_tvalid),
+    .llr_tready    (llr_tready),
+    .llr_tuser     (llr_tuser),
+    .llr_tlast     (llr_tlast),
+    .apb_sel       (apb_sel),
+    .apb_enable    (apb_enable),
+    .apb_write     (apb_write),
+    .apb_addr      (apb_addr),
+    .apb_wdata     (apb_wdata),
+    .apb_rdata     (apb_rdata),
+    .apb_ready     (apb_ready),
+    .apb_slverr    (apb_slverr),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // clocks
+  real    period_ns;
+  longint cycle;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 13.021;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts at an odd phase
+  initial begin
+    pclk = 1'b0;
+    #3.7;
+    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+  end
+
+  initial cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // results
+  string test_name;
+  int    error_count;
+  bit    finished;
+  bit    summary_phase;
+
+  initial begin
+    error_count = 0;
+    finished = 1'b0;
+    summary_phase = 1'b0;
+  end
+
+  // end-of-run checks are always shown, stream errors only up to a limit
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 30 || summary_phase)
+      $display("[%0.3f ns] ERROR %s", $realtime, message);
+    else if (error_count == 31)
+      $display("[%0.3f ns] ERROR further errors not shown", $realtime);
+  endfunction
+
+  task automatic finish_run();
+    if (!finished) begin
+      finished = 1'b1;
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors in run %s", error_count, test_name);
+      $finish;
+    end
+
+    // the time step runs to its end after $finish, so the caller is held here
+    #1;
+  endtask
+
+  // case files
+  string       case_dir;
+  logic [31:0] counts [4];
+  logic [33:0] sample_memory [MAX_SAMPLES];
+  logic [31:0] settings_memory [4 * MAX_BURSTS];
+  logic [31:0] burst_start [MAX_BURSTS];
+  logic [31:0] burst_llrs [MAX_BURSTS];
+  logic [17:0] llr_memory [MAX_LLRS];
+  logic [1:0]  symbol_memory [MAX_LLRS];
+  logic [31:0] status_memory [1];
+  int          sample_count;
+  int          llr_count;
+  int          burst_count;
+  int          truncation_count;
+  int          burst_first_llr [MAX_BURSTS];
+  int          burst_last_sample [MAX_BURSTS];
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic read_case_file(string name, output bit found);
+    found = file_exists({case_dir, "/", name});
+    if (!found)
+      fail($sformatf("cannot read %s/%s", case_dir, name));
+  endtask
+
+  task automatic load_case();
+    bit found;
+    bit all_found;
+    int total;
+    int position;
+    string names [8];
+
+    names = '{"counts.hex", "samples.hex", "settings.hex", "burst_start.hex", "burst_llrs.hex", "llrs.hex",
+              "symbols.hex", "status.hex"};
+    all_found = 1'b1;
+    foreach (names[i]) begin
+      read_case_file(names[i], found);
+      all_found &= found;
+    end
+    if (!all_found)
+      finish_run();
+
+    foreach (counts[i]) counts[i] = '0;
+    foreach (sample_memory[i]) sample_memory[i] = '0;
+    foreach (settings_memory[i]) settings_memory[i] = '0;
+    foreach (burst_start[i]) burst_start[i] = '0;
+    foreach (burst_llrs[i]) burst_llrs[i] = '0;
+    foreach (llr_memory[i]) llr_memory[i] = '0;
+    foreach (symbol_memory[i]) symbol_memory[i] = '0;
+    status_memory[0] = '0;
+
+    $readmemh({case_dir, "/counts.hex"}, counts);
+    sample_count = int'(counts[0]);
+    llr_count = int'(counts[1]);
+    burst_count = int'(counts[2]);
+    truncation_count = int'(counts[3]);
+    if (sample_count > MAX_SAMPLES || llr_count > MAX_LLRS || burst_count > MAX_BURSTS || sample_count == 0) begin
+      fail($sformatf("case %s does not fit the bench: %0d samples, %0d LLRs, %0d bursts", test_name,
+                     sample_count, llr_count, burst_count));
+      finish_run();
+    end
+    $readmemh({case_dir, "/samples.hex"}, sample_memory);
+    $readmemh({case_dir, "/settings.hex"}, settings_memory);
+    $readmemh({case_dir, "/burst_start.hex"}, burst_start);
+    $readmemh({case_dir, "/burst_llrs.hex"}, burst_llrs);
+    $readmemh({case_dir, "/llrs.hex"}, llr_memory);
+    $readmemh({case_dir, "/symbols.hex"}, symbol_memory);
+    $readmemh({case_dir, "/status.hex"}, status_memory);
+
+    // consistency of the case files
+    total = 0;
+    for (int burst = 0; burst < burst_count; burst++) begin
+      burst_first_llr[burst] = total;
+      if (!sample_memory[burst_start[burst]][32])
+        fail($sformatf("case: burst %0d starts at sample %0d, which has no tuser", burst, burst_start[burst]));
+      for (int field = 0; field < 4; field++)
+        if (!register_legal(field, settings_memory[4 * burst + field]))
+          fail($sformatf("case: burst %0d has an illegal register value %08h", burst,
+                         settings_memory[4 * burst + field]));
+      if (burst_llrs[burst] != 0) begin
+        if (!llr_memory[total][16])
+          fail($sformatf("case: LLR %0d, the first of burst %0d, has no tuser", total, burst));
+        if (!llr_memory[total + int'(burst_llrs[burst]) - 1][17])
+          fail($sformatf("case: the last LLR of burst %0d has no tlast", burst));
+      end
+      total += int'(burst_llrs[burst]);
+      position = int'(burst_start[burst]);
+      while (position + 1 < sample_count && !sample_memory[position][33] && !sample_memory[position + 1][32])
+        position++;
+      burst_last_sample[burst] = position;
+    end
+    if (total != llr_count)
+      fail($sformatf("case: burst LLR counts add up to %0d, counts.hex gives %0d", total, llr_count));
+    if (error_count != 0)
+      finish_run();
+  endtask
+
+  // register model
+  function automatic logic [31:0] reset_value(int field);
+    case (field)
+      0: return 32'h0000_0504;
+      1: return 32'h0000_2008;
+      2: return 32'h0000_0000;
+      default: return 32'h0000_0212;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] field_mask(int field);
+    case (field)
+      0: return 32'h0000_0F0F;
+      1: return 32'h0000_3F0F;
+      2: return 32'h0000_FFFF;
+      default: return 32'h0000_0F1F;
+    endcase
+  endfunction
+
+  logic [31:0] shadow [4];
+  bit          cfg_err_expected;
+
+  function automatic bit register_legal(int field, logic [31:0] value);
+    case (field)
+      0: return value[3:0] != 0 && value[11:8] != 0;
+      1: return value[3:0] >= 2 && value[3:0] <= 8 && value[13:8] >= 16 && value[13:8] <= 32;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // settings register number, or -1
+  function automatic int settings_field(logic [11:0] address);
+    int word;
+    word = int'(address[11:2]);
+    return (word >= 1 && word <= 4) ? word - 1 : -1;
+  endfunction
+
+  function automatic void reset_shadow();
+    foreach (shadow[i]) shadow[i] = reset_value(i);
+    cfg_err_expected = 1'b0;
+  endfunction
+
+  // apb master
+  bit  apb_lock;
+  real last_write_end;
+  real last_setup_end;
+
+  task automatic apb_acquire();
+    while (apb_lock) @(posedge pclk);
+    apb_lock = 1'b1;
+  endtask
+
+  task automatic apb_release();
+    apb_lock = 1'b0;
+  endtask
+
+  function automatic string access_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // inputs change 1 ns after an edge, and outputs are read on the falling edge before the edge that takes
+  // them, because a process resumed by an edge in Verilator already sees the flip-flops updated by that edge
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error);
+    int waits;
+
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = write ? data : 32'h0;
+    @(posedge pclk);
+    last_setup_end = $realtime;
+    #(DRIVE_DELAY);
+    apb_enable = 1'b1;
+    @(negedge pclk);
+    waits = 0;
+    if (!apb_ready)
+      fail($sformatf("apb_ready low in the first access cycle (%s %03h)", access_name(write), address));
+    while (!apb_ready && waits < 16) begin
+      @(negedge pclk);
+      waits++;
+    end
+    read_data = apb_rdata;
+    error = apb_slverr;
+    @(posedge pclk);
+    if (write)
+      last_write_end = $realtime;
+    #(DRIVE_DELAY);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+  endtask
+
+  function automatic bit address_mapped(logic [11:0] address);
+    return address[11:2] <= 10'd6;
+  endfunction
+
+  function automatic void check_write_response(logic [11:0] address, logic [31:0] data, bit error);
+    int field;
+    bit expect_error;
+
+    field = settings_field(address);
+    if (field >= 0)
+      expect_error = !register_legal(field, data);
+    else
+      expect_error = address[11:2] != ADDR_STATUS[11:2];
+    if (error != expect_error)
+      fail($sformatf("write %08h to %03h: apb_slverr %0d, expected %0d", data, address, error, expect_error));
+    if (field >= 0 && !expect_error)
+      shadow[field] = data & field_mask(field);
+    if (field >= 0 && expect_error)
+      cfg_err_expected = 1'b1;
+    if (address[11:2] == ADDR_STATUS[11:2] && data[CFG_ERR])
+      cfg_err_expected = 1'b0;
+  endfunction
+
+  task automatic write_register_raw(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    apb_transfer(1'b1, address, data, unused, error);
+    check_write_response(address, data, error);
+  endtask
+
+  task automatic read_register_raw(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_transfer(1'b0, address, 32'h0, data, error);
+    if (error != !address_mapped(address))
+      fail($sformatf("read of %03h: apb_slverr %0d, expected %0d", address, error, !address_mapped(address)));
+    if (!address_mapped(address) && data != 0)
+      fail($sformatf("read of unmapped %03h gave %08h, expected 0", address, data));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    apb_acquire();
+    write_register_raw(address, data);
+    apb_release();
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    apb_acquire();
+    read_register_raw(address, data);
+    apb_release();
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s: read %08h from %03h, expected %08h (mask %08h)", what, data, address, expected, mask));
+  endtask
+
+  task automatic check_settings_registers(input string what);
+    expect_register(ADDR_INDEX, shadow[0], 32'hFFFF_FFFF, what);
+    expect_register(ADDR_WINDOW, shadow[1], 32'hFFFF_FFFF, what);
+    expect_register(ADDR_BURST_LEN, shadow[2], 32'hFFFF_FFFF, what);
+    expect_register(ADDR_SCALE, shadow[3], 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic check_id();
+    expect_register(ADDR_ID, {24'h43504D, 8'(LANES)}, 32'hFFFF_FFFF, "ID");
+  endtask
+
+  // polls LOAD_PENDING after the last write, or after a reset when after_write is 0
+  task automatic wait_load(input bit after_write);
+    logic [31:0] status;
+    bit first;
+    bit late;
+    real start;
+
+    first = after_write;
+    late = 1'b0;
+    start = after_write ? last_write_end : $realtime;
+    forever begin
+      read_register(ADDR_STATUS, status);
+
+      // a read straight after the write comes before any set can cross and return
+      if (first && last_setup_end - last_write_end <= 2.0 * PCLK_PERIOD_NS && !status[LOAD_PENDING])
+        fail("LOAD_PENDING clear in the STATUS read straight after a write");
+      first = 1'b0;
+      if (!status[LOAD_PENDING])
+        break;
+      if (last_setup_end - start > LOAD_LIMIT_NS && !late) begin
+        fail($sformatf("LOAD_PENDING still set %0.1f ns after the %s", last_setup_end - start,
+                       after_write ? "write" : "reset"));
+        late = 1'b1;
+      end
+      if (last_setup_end - start > 10 * LOAD_LIMIT_NS)
+        break;
+    end
+  endtask
+
+  task automatic wait_config_loaded(input string what);
+    logic [31:0] status;
+    real start;
+
+    start = $realtime;
+    forever begin
+      read_register(ADDR_STATUS, status);
+      if (status[CONFIG_LOADED])
+        break;
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("CONFIG_LOADED not set 5 us after %s", what));
+        break;
+      end
+    end
+  endtask
+
+  // core traffic state
+  bit          burst_go [MAX_BURSTS];
+  bit          early_settings;
+  bit          decoy_writes;
+  bit          full_rate_check;
+  int          source_gap_limit;
+  int          source_position;
+  int          bursts_started;
+  bit          source_done;
+  int          resume_index;
+  int          resume_burst;
+  longint      take_cycle [MAX_SAMPLES];
+  real         first_take_time;
+  real         last_take_time;
+
+  bit          compare_live;
+  bit          sign_check;
+  int          expect_index;
+  int          received_count;
+  int          compared_count;
+  logic [17:0] received_memory [MAX_LLRS];
+  longint      received_cycle [MAX_LLRS];
+  longint      tlast_cycle [MAX_BURSTS];
+  int          tlast_count;
+  longint      last_llr_cycle;
+  real         last_llr_time;
+
+  // samples
+  task automatic drive_source();
+    int index;
+    int burst;
+    int gap;
+    bit continuous;
+    bit taken;
+    bit late;
+    longint previous_take;
+    longint now;
+
+    index = 0;
+    burst = 0;
+    continuous = 1'b0;
+    previous_take = -1;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    while (index < sample_count) begin
+      if (burst < burst_count && index == int'(burst_start[burst])) begin
+        if (!burst_go[burst]) begin
+          sample_tvalid = 1'b0;
+          continuous = 1'b0;
+          while (!burst_go[burst]) begin
+            @(posedge clk);
+            #(DRIVE_DELAY);
+          end
+        end
+        burst++;
+      end
+
+      gap = (source_gap_limit > 0) ? $urandom_range(source_gap_limit, 0) : 0;
+      if (gap > 0) begin
+        sample_tvalid = 1'b0;
+        continuous = 1'b0;
+        repeat (gap) @(posedge clk);
+        #(DRIVE_DELAY);
+      end
+
+      sample_tvalid = 1'b1;
+      {sample_tlast, sample_tuser, sample_tdata} = sample_memory[index];
+      late = 1'b0;
+      do begin
+        @(negedge clk);
+        taken = rst_n && sample_tready;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+
+        // an open burst never holds its next sample past its slot
+        if (full_rate_check && continuous && !sample_memory[index][32] && !taken && !late
+            && cycle - 1 - previous_take >= 8 && rst_n) begin
+          fail($sformatf("sample %0d of an open burst not taken %0d cycles after the one before", index,
+                         cycle - 1 - previous_take));
+          late = 1'b1;
+        end
+      end while (rst_n && !taken);
+
+      if (!rst_n) begin
+        sample_tvalid = 1'b0;
+        wait (rst_n);
+        index = resume_index;
+        burst = resume_burst;
+        source_position = index;
+        continuous = 1'b0;
+        previous_take = -1;
+        @(posedge clk);
+        #(DRIVE_DELAY);
+        continue;
+      end
+
+      // the counter has already stepped for the edge that took the sample
+      now = cycle - 1;
+
+      // a sample of an open burst offered at once is taken one slot after the one before it
+      if (full_rate_check && continuous && !sample_memory[index][32] && !late && now - previous_take != 8)
+        fail($sformatf("sample %0d taken %0d cycles after the one before, expected 8", index, now - previous_take));
+      take_cycle[index] = now;
+      if (first_take_time < 0.0)
+        first_take_time = $realtime;
+      last_take_time = $realtime;
+      if (bursts_started < burst_count && index == int'(burst_start[bursts_started])) begin
+        if (early_settings && index > 0)
+          $display("[%0.3f ns] burst %0d taken %0d cycles after the sample before it", $realtime, bursts_started,
+                   now - take_cycle[index - 1]);
+        bursts_started++;
+      end
+      previous_take = now;
+      continuous = !sample_memory[index][33];
+      index++;
+      source_position = index;
+    end
+    sample_tvalid = 1'b0;
+    source_done = 1'b1;
+  endtask
+
+  // burst settings
+  task automatic load_settings(input int burst);
+    bit wrote;
+    logic [31:0] value;
+
+    wrote = 1'b0;
+    for (int field = 0; field < 4; field++) begin
+      value = settings_memory[4 * burst + field] & field_mask(field);
+      if (value != shadow[field]) begin
+        // a decoy value first, so that the real one is written while a set is in transit
+        if (decoy_writes)
+          write_register(12'h004 + 12'(4 * field), field == 1 ? 32'h0000_1B03 : 32'h0000_0707);
+        write_register(12'h004 + 12'(4 * field), value);
+        wrote = 1'b1;
+      end
+    end
+    if (wrote)
+      wait_load(1'b1);
+  endtask
+
+  bit hold_settings [MAX_BURSTS];
+
+  task automatic control_settings();
+    for (int burst = 0; burst < burst_count; burst++) begin
+      if (burst > 0) begin
+        if (early_settings)
+          while (bursts_started < burst) @(posedge pclk);
+        else
+          while (source_position < int'(burst_start[burst])) @(posedge pclk);
+      end
+      while (hold_settings[burst]) @(posedge pclk);
+      if (!burst_go[burst]) begin
+        load_settings(burst);
+        burst_go[burst] = 1'b1;
+      end
+    end
+  endtask
+
+  // llr sink
+  int sink_mode;
+  bit stall_done;
+  int stall_burst;
+
+  task automatic next_clk();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic drive_sink();
+    next_clk();
+    llr_tready = 1'b1;
+    case (sink_mode)
+      1: forever begin
+        next_clk();
+        llr_tready = $urandom_range(99, 0) >= 25;
+      end
+      2: forever begin
+        repeat ($urandom_range(1000, 500)) begin
+          next_clk();
+          llr_tready = $urandom_range(99, 0) >= 30;
+        end
+        next_clk();
+        llr_tready = 1'b0;
+        repeat (SHORT_STALL) next_clk();
+        llr_tready = 1'b1;
+      end
+      3: begin
+        while (received_count <= burst_first_llr[stall_burst]) next_clk();
+        $display("[%0.3f ns] llr_tready low for %0d cycles from sample %0d", $realtime, LONG_STALL,
+                 source_position);
+        llr_tready = 1'b0;
+        repeat (LONG_STALL) next_clk();
+        llr_tready = 1'b1;
+        $display("[%0.3f ns] llr_tready high again at sample %0d", $realtime, source_position);
+        stall_done = 1'b1;
+      end
+      default: ;
+    endcase
+  endtask
+
+  function automatic bit llr_sign_wrong(logic signed [7:0] llr, bit bit_value);
+    return llr == 0 || ((llr > 0) == bit_value);
+  endfunction
+
+  always @(posedge clk) begin
+    logic [17:0] word;
+    logic [1:0]  symbol;
+
+    if (llr_tvalid && llr_tready && !finished) begin
+      word = {llr_tlast, llr_tuser, llr_tdata};
+      if (!rst_n)
+        fail($sformatf("LLR transfer %05h while rst_n is asserted", word));
+      else begin
+        if (received_count < MAX_LLRS) begin
+          received_memory[received_count] = word;
+          received_cycle[received_count] = cycle;
+        end
+        if (compare_live) begin
+          if (expect_index >= llr_count)
+            fail($sformatf("LLR transfer %0d (%05h) beyond the %0d expected", received_count, word, llr_count));
+          else if (word != llr_memory[expect_index])
+            fail($sformatf("LLR %0d: got %05h, expected %05h", expect_index, word, llr_memory[expect_index]));
+          if (sign_check && expect_index < llr_count) begin
+            symbol = symbol_memory[expect_index];
+            if (llr_sign_wrong(word[7:0], symbol[1]) || llr_sign_wrong(word[15:8], symbol[1] ^ symbol[0]))
+              fail($sformatf("LLR %0d (%05h) does not give symbol %0d", expect_index, word, symbol));
+          end
+          expect_index++;
+          compared_count++;
+        end
+        if (llr_tlast && tlast_count < MAX_BURSTS) begin
+          tlast_cycle[tlast_count] = cycle;
+          tlast_count++;
+        end
+        received_count++;
+        last_llr_cycle = cycle;
+        last_llr_time = $realtime;
+      end
+    end
+  end
+
+  // stream port rules
+  bit          llr_waiting;
+  logic [17:0] llr_waiting_word;
+  bit          sample_waiting;
+  logic [33:0] sample_waiting_word;
+  bit          take_seen;
+  longint      last_take;
+  int          release_edges;
+  int          core_reset_edges;
+  int          apb_reset_edges;
+
+  always @(posedge clk) begin
+    if (rst_n && llr_waiting) begin
+      if (!llr_tvalid)
+        fail("llr_tvalid fell before the transfer");
+      else if ({llr_tlast, llr_tuser, llr_tdata} != llr_waiting_word)
+        fail($sformatf("LLR port changed from %05h to %05h while not ready", llr_waiting_word,
+                       {llr_tlast, llr_tuser, llr_tdata}));
+    end
+    llr_waiting <= rst_n && llr_tvalid && !llr_tready;
+    llr_waiting_word <= {llr_tlast, llr_tuser, llr_tdata};
+
+    if (rst_n && sample_waiting
+        && (!sample_tvalid || {sample_tlast, sample_tuser, sample_tdata} != sample_waiting_word))
+      fail("source changed its sample before it was taken");
+    sample_waiting <= rst_n && sample_tvalid && !sample_tready;
+    sample_waiting_word <= {sample_tlast, sample_tuser, sample_tdata};
+
+    if (!rst_n) begin
+      take_seen <= 1'b0;
+      if (sample_tvalid && sample_tready)
+        fail("sample taken while rst_n is asserted");
+    end else if (sample_tready && take_seen && cycle - last_take < 8) begin
+      fail($sformatf("sample_tready high %0d cycles after a sample was taken", cycle - last_take));
+    end else if (sample_tvalid && sample_tready) begin
+      take_seen <= 1'b1;
+      last_take <= cycle;
+    end
+
+    // low while rst_n is asserted and the two cycles after
+    if (core_reset_edges >= 2 && (!rst_n || release_edges < 3) && (sample_tready || llr_tvalid))
+      fail($sformatf("sample_tready %0d llr_tvalid %0d within reset", sample_tready, llr_tvalid));
+    release_edges <= !rst_n ? 0 : (release_edges < 3 ? release_edges + 1 : 3);
+  end
+
+  always @(negedge rst_n) begin
+    #0.5;
+    if (core_reset_edges >= 2 && (sample_tready || llr_tvalid))
+      fail("sample_tready or llr_tvalid high after rst_n was asserted");
+  end
+
+  always @(posedge pclk)
+    if (apb_reset_edges >= 2 && !presetn && apb_ready)
+      fail("apb_ready high while presetn is asserted");
+
+  always @(negedge presetn) begin
+    #0.5;
+    if (apb_reset_edges >= 2 && apb_ready)
+      fail("apb_ready high after presetn was asserted");
+  end
+
+  // unknown control outputs
+  always @(posedge clk) begin
+    if (!rst_n && core_reset_edges < 2)
+      core_reset_edges <= core_reset_edges + 1;
+    if (core_reset_edges >= 2 && $isunknown({sample_tready, llr_tvalid, llr_tuser, llr_tlast}))
+      fail($sformatf("unknown core control output: sample_tready %b llr_tvalid %b llr_tuser %b llr_tlast %b",
+                     sample_tready, llr_tvalid, llr_tuser, llr_tlast));
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn && apb_reset_edges < 2)
+      apb_reset_edges <= apb_reset_edges + 1;
+    if (apb_reset_edges >= 2 && $isunknown({apb_ready, apb_slverr}))
+      fail($sformatf("unknown apb control output: apb_ready %b apb_slverr %b", apb_ready, apb_slverr));
+  end
+
+  // resets
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+  endtask
+
+  // released mid-cycle, so the next edge starts the first cycle after the release
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.43);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic assert_apb_reset();
+    @(posedge pclk);
+    #7.1;
+    presetn = 1'b0;
+  endtask
+
+  task automatic release_apb_reset();
+    @(posedge pclk);
+    #8.3;
+    presetn = 1'b1;
+    reset_shadow();
+  endtask
+
+  task automatic check_reset_state();
+    logic [31:0] status;
+    logic [31:0] count;
+
+    check_id();
+    check_settings_registers("reset value");
+    wait_config_loaded("reset");
+    read_register(ADDR_STATUS, status);
+    if (status[11:8] != 0 || status[BUSY])
+      fail($sformatf("STATUS %08h after reset, expected no sticky bit and BUSY clear", status));
+    read_register(ADDR_BURST_COUNT, count);
+    if (count != 0)
+      fail($sformatf("BURST_COUNT %0d after reset, expected 0", count));
+  endtask
+
+  // runs
+  int  bursts_expected;
+  bit  check_flush;
+  bit  print_burst_flush;
+
+  task automatic check_busy_in_first_burst();
+    logic [31:0] status;
+    if (burst_llrs[0] == 0)
+      return;
+    while (bursts_started == 0) @(posedge pclk);
+    repeat (20) @(posedge pclk);
+    read_register(ADDR_STATUS, status);
+    if (!status[BUSY])
+      fail("BUSY clear while the first burst is open");
+  endtask
+
+  task automatic run_core_reset();
+    int prefix;
+    logic [31:0] count;
+
+    // the second burst's settings reach the core during the first, so only a reload can bring them back
+    hold_settings[1] = 1'b1;
+    while (bursts_started < 1) @(posedge pclk);
+    load_settings(1);
+
+    // once LLRs flow, or else just before the burst's last sample
+    while (received_count < 4 && source_position < int'(burst_start[1]) - 2) @(posedge clk);
+    $display("[%0.3f ns] rst_n asserted at sample %0d with %0d LLRs taken", $realtime, source_position,
+             received_count);
+    assert_core_reset();
+    prefix = expect_index;
+    if (prefix >= int'(burst_llrs[0]))
+      fail("every LLR of the first burst came before the core reset");
+    resume_index = int'(burst_start[1]);
+    resume_burst = 1;
+    expect_index = burst_first_llr[1];
+    bursts_expected = burst_count - 1;
+    burst_go[1] = 1'b1;
+    repeat (6) @(posedge clk);
+    release_core_reset();
+
+    wait_config_loaded("core reset");
+    check_settings_registers("after core reset");
+    read_register(ADDR_BURST_COUNT, count);
+    if (count != 0)
+      fail($sformatf("BURST_COUNT %0d after core reset, expected 0", count));
+    hold_settings[1] = 1'b0;
+  endtask
+
+  task automatic apb_reset_access_in_reset();
+    // an access attempted in reset must not end
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_sel = 1'b1;
+    apb_write = 1'b0;
+    apb_addr = ADDR_ID;
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_enable = 1'b1;
+    repeat (3) @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+  endtask
+
+  task automatic run_apb_reset();
+    int burst_length;
+    logic [31:0] data;
+    real release_time;
+
+    burst_length = int'(burst_start[1] - burst_start[0]);
+    hold_settings[1] = 1'b1;
+
+    // presetn alone while the first burst runs
+    while (source_position < int'(burst_start[0]) + burst_length / 3) @(posedge clk);
+    apb_acquire();
+    assert_apb_reset();
+    apb_reset_access_in_reset();
+    release_apb_reset();
+    release_time = $realtime;
+    read_register_raw(ADDR_INDEX, data);
+    if (last_setup_end - release_time > PCLK_PERIOD_NS * 2.0)
+      fail("bench: first access after presetn did not start in the first pclk cycle");
+    if (data != reset_value(0))
+      fail($sformatf("INDEX %08h in the first access after presetn, expected %08h", data, reset_value(0)));
+    apb_release();
+    check_settings_registers("after presetn");
+    expect_register(ADDR_STATUS, 32'h0, 32'h0000_0F00, "sticky bits after presetn");
+    wait_load(1'b0);
+
+    // presetn while a set is in transit
+    while (source_position < int'(burst_start[0]) + 2 * burst_length / 3) @(posedge clk);
+    apb_acquire();
+    write_register_raw(ADDR_INDEX, 32'h0000_0A03);
+    assert_apb_reset();
+    repeat (4) @(posedge pclk);
+    release_apb_reset();
+    release_time = $realtime;
+    read_register_raw(ADDR_ID, data);
+    if (last_setup_end - release_time > PCLK_PERIOD_NS * 2.0)
+      fail("bench: first access after presetn did not start in the first pclk cycle");
+    if (data != {24'h43504D, 8'(LANES)})
+      fail($sformatf("ID %08h in the first access after presetn", data));
+    apb_release();
+    check_settings_registers("after presetn in transit");
+    wait_load(1'b0);
+    hold_settings[1] = 1'b0;
+  endtask
+
+  task automatic run_register_checks();
+    logic [31:0] data;
+    logic [31:0] status;
+
+    // refused writes
+    write_register(ADDR_INDEX, 32'h0000_0500);
+    write_register(ADDR_INDEX, 32'h0000_0004);
+    write_register(ADDR_WINDOW, 32'h0000_2001);
+    write_register(ADDR_WINDOW, 32'h0000_2009);
+    write_register(ADDR_WINDOW, 32'h0000_0F08);
+    write_register(ADDR_WINDOW, 32'h0000_2108);
+    write_register(ADDR_WINDOW, 32'h0000_3F00);
+    check_settings_registers("after refused writes");
+    expect_register(ADDR_STATUS, 32'h0000_0100, 32'h0000_0100, "CFG_ERR after refused writes");
+
+    // read-only and unmapped addresses
+    write_register(ADDR_ID, 32'hFFFF_FFFF);
+    write_register(ADDR_BURST_COUNT, 32'h0000_1234);
+    check_id();
+    expect_register(ADDR_BURST_COUNT, 32'h0, 32'hFFFF_FFFF, "BURST_COUNT after a write");
+    write_register(12'h01C, 32'h0000_0504);
+    write_register(12'hFFC, 32'h0000_0504);
+    read_register(12'h01C, data);
+    read_register(12'h800, data);
+    read_register(12'hFFC, data);
+
+    // reserved bits and the low address bits
+    write_register(12'h007, 32'hFFFF_F7F3);
+    expect_register(ADDR_INDEX, 32'h0000_0703, 32'hFFFF_FFFF, "INDEX with reserved bits written");
+    expect_register(12'h006, 32'h0000_0703, 32'hFFFF_FFFF, "INDEX read at 006");
+    write_register(ADDR_INDEX, reset_value(0));
+    write_register(ADDR_SCALE, 32'hFFFF_E0FF);
+    expect_register(ADDR_SCALE, 32'h0000_001F, 32'hFFFF_FFFF, "SCALE with reserved bits written");
+    write_register(ADDR_SCALE, reset_value(3));
+    wait_load(1'b1);
+
+    // write one to clear
+    write_register(ADDR_STATUS, 32'hFFFF_F0FF);
+    expect_register(ADDR_STATUS, 32'h0000_0101, 32'hFFFF_FFFB, "STATUS after writing zeros to the sticky bits");
+    write_register(ADDR_STATUS, 32'h0000_0100);
+    read_register(ADDR_STATUS, status);
+    if (status[CFG_ERR])
+      fail("CFG_ERR still set after writing 1 to it");
+    write_register(ADDR_INDEX, 32'h0000_1004);
+    check_settings_registers("after a refused write of H1 0");
+  endtask
+
+  task automatic run_sticky_clear();
+    logic [31:0] status;
+    logic [31:0] expected;
+
+    expected = {20'h0, status_memory[0][11:8], 8'h0};
+    expected[CFG_ERR] = cfg_err_expected;
+    for (int bit_number = FRAMING_ERR; bit_number <= OVERRUN; bit_number++) begin
+      if (expected[bit_number]) begin
+        write_register(ADDR_STATUS, 32'h1 << bit_number);
+        expected[bit_number] = 1'b0;
+        expect_register(ADDR_STATUS, expected, 32'h0000_0F00,
+                        $sformatf("STATUS after clearing bit %0d", bit_number));
+      end
+    end
+    write_register(ADDR_STATUS, 32'h0000_0F07);
+    expect_register(ADDR_STATUS, 32'h0000_0001, 32'h0000_0F07, "STATUS after clearing every sticky bit");
+  endtask
+
+  task automatic run_special();
+    case (test_name)
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      default: ;
+    endcase
+  endtask
+
+  // figures and end checks
+  task automatic report_flush();
+    int ended;
+    int flush;
+    int worst;
+
+    ended = 0;
+    worst = 0;
+    for (int burst = 0; burst < burst_count; burst++) begin
+      if (burst_llrs[burst] == 0)
+        continue;
+      if (ended >= tlast_count)
+        break;
+      flush = int'(tlast_cycle[ended] - take_cycle[burst_last_sample[burst]]);
+      ended++;
+      if (print_burst_flush)
+        $display("FIGURE flush_cycles_burst%0d %0d", burst, flush);
+      if (flush > FLUSH_LIMIT)
+        fail($sformatf("burst %0d: %0d cycles from its last sample to its last LLR, limit %0d", burst, flush,
+                       FLUSH_LIMIT));
+      if (flush > worst)
+        worst = flush;
+    end
+    $display("[%0.3f ns] longest flush %0d cycles", $realtime, worst);
+  endtask
+
+  task automatic report_workload();
+    real symbol_cycles;
+    int flush;
+    real idle_start;
+
+    symbol_cycles = real'(take_cycle[sample_count - 1] - take_cycle[0]) / (real'(sample_count - 1) / 4.0);
+    flush = int'(last_llr_cycle - take_cycle[sample_count - 1]);
+    $display("FIGURE symbol_cycles %0.3f", symbol_cycles);
+    $display("FIGURE flush_cycles %0d", flush);
+    if (symbol_cycles > SYMBOL_LIMIT)
+      fail($sformatf("%0.3f cycles per symbol, limit %0.1f", symbol_cycles, SYMBOL_LIMIT));
+    if (flush > FLUSH_LIMIT)
+      fail($sformatf("flush of %0d cycles, limit %0d", flush, FLUSH_LIMIT));
+
+    // idle window with both clocks running
+    idle_start = last_llr_time + 1000.0;
+    if (idle_start + 20500.0 > $realtime)
+      #(idle_start + 20500.0 - $realtime);
+    $display("FIGURE load_start_ns %0.3f", first_take_time);
+    $display("FIGURE load_end_ns %0.3f", last_take_time);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", idle_start + 20000.0);
+  endtask
+
+  // truncation alternative of the received length
+  task automatic compare_truncated();
+    string name;
+    int matched;
+    logic [31:0] alternative_counts [4];
+
+    matched = 0;
+    for (int k = 1; k <= truncation_count && matched == 0; k++) begin
+      name = $sformatf("%s/counts_trunc_%0d.hex", case_dir, k);
+      if (!file_exists(name)) begin
+        fail($sformatf("cannot read %s", name));
+        continue;
+      end
+      $readmemh(name, alternative_counts);
+      if (int'(alternative_counts[1]) == received_count)
+        matched = k;
+    end
+    if (matched == 0) begin
+      fail($sformatf("%0d LLRs received, which matches no truncation of the overrunning burst", received_count));
+      return;
+    end
+    $display("[%0.3f ns] overrunning burst kept %0d windows", $realtime, matched);
+    foreach (llr_memory[i]) llr_memory[i] = '0;
+    $readmemh($sformatf("%s/llrs_trunc_%0d.hex", case_dir, matched), llr_memory);
+    compared_count = received_count;
+    for (int i = 0; i < received_count; i++)
+      if (received_memory[i] != llr_memory[i])
+        fail($sformatf("LLR %0d (cycle %0d): got %05h, expected %05h from truncation %0d", i, received_cycle[i],
+                       received_memory[i], llr_memory[i], matched));
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [3:0]  sticky;
+
+    if (compare_live && expect_index != llr_count)
+      fail($sformatf("%0d LLRs taken, expected %0d", expect_index, llr_count));
+    if (test_name == "stall_long")
+      compare_truncated();
+
+    read_register(ADDR_STATUS, status);
+    sticky = status_memory[0][11:8];
+    sticky[0] = cfg_err_expected;
+    if (status[11:8] != sticky)
+      fail($sformatf("sticky STATUS bits %04b, expected %04b", status[11:8], sticky));
+    if (!status[CONFIG_LOADED] || status[LOAD_PENDING] || status[BUSY])
+      fail($sformatf("STATUS %08h at the end, expected CONFIG_LOADED set, LOAD_PENDING and BUSY clear", status));
+    read_register(ADDR_BURST_COUNT, count);
+    if (count != bursts_expected)
+      fail($sformatf("BURST_COUNT %0d, expected %0d", count, bursts_expected));
+    if (test_name == "framing")
+      run_sticky_clear();
+    $display("[%0.3f ns] run %s: %0d samples and %0d LLRs taken, %0d LLRs compared", $realtime, test_name,
+             source_position, received_count, compared_count);
+  endtask
+
+  task automatic wait_for_traffic();
+    wait (source_done);
+    if (test_name == "stall_long") begin
+      wait (stall_done);
+      while (cycle - last_llr_cycle < DRAIN_CYCLES) @(posedge clk);
+    end else begin
+      while (expect_index < llr_count) @(posedge clk);
+      repeat (DRAIN_CYCLES) @(posedge clk);
+    end
+  endtask
+
+  // the overrunning burst is where the first truncation departs from the full stream
+  task automatic find_overrun_burst();
+    string name;
+    int first_difference;
+
+    name = {case_dir, "/llrs_trunc_1.hex"};
+    if (truncation_count == 0 || !file_exists(name)) begin
+      fail($sformatf("cannot read %s", name));
+      finish_run();
+    end
+    $readmemh(name, received_memory);
+    first_difference = 0;
+    while (first_difference < llr_count && received_memory[first_difference] == llr_memory[first_difference])
+      first_difference++;
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_llrs[burst] != 0 && first_difference >= burst_first_llr[burst])
+        stall_burst = burst;
+    foreach (received_memory[i]) received_memory[i] = '0;
+  endtask
+
+  // run setup
+  task automatic configure_run();
+    early_settings = 1'b0;
+    decoy_writes = 1'b0;
+    full_rate_check = 1'b1;
+    source_gap_limit = 0;
+    sink_mode = 0;
+    compare_live = 1'b1;
+    sign_check = 1'b0;
+    check_flush = 1'b1;
+    print_burst_flush = 1'b0;
+    stall_burst = 0;
+    case (test_name)
+      "workload", "partial_window", "apb_reset": ;
+      "noise_free": sign_check = 1'b1;
+      "back_to_back": begin
+        early_settings = 1'b1;
+        decoy_writes = 1'b1;
+      end
+      "short_last": early_settings = 1'b1;
+      "shortest": begin
+        early_settings = 1'b1;
+        print_burst_flush = 1'b1;
+      end
+      "core_reset": begin
+        sink_mode = 1;
+        check_flush = 1'b0;
+      end
+      "stall_short": begin
+        sink_mode = 2;
+        check_flush = 1'b0;
+      end
+      "stall_long": begin
+        sink_mode = 3;
+        compare_live = 1'b0;
+        full_rate_check = 1'b0;
+        check_flush = 1'b0;
+        find_overrun_burst();
+      end
+      "framing": begin
+        source_gap_limit = 3;
+        sink_mode = 1;
+        full_rate_check = 1'b0;
+        check_flush = 1'b0;
+      end
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run();
+      end
+    endcase
+  endtask
+
+  initial begin
+    string cases_root;
+    real watchdog_ns;
+
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    sample_tdata = '0;
+    sample_tvalid = 1'b0;
+    sample_tuser = 1'b0;
+    sample_tlast = 1'b0;
+    llr_tready = 1'b0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = '0;
+    apb_wdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    apb_lock = 1'b0;
+    last_write_end = 0.0;
+    last_setup_end = 0.0;
+    source_position = 0;
+    bursts_started = 0;
+    source_done = 1'b0;
+    resume_index = 0;
+    resume_burst = 0;
+    first_take_time = -1.0;
+    last_take_time = 0.0;
+    expect_index = 0;
+    received_count = 0;
+    compared_count = 0;
+    tlast_count = 0;
+    last_llr_cycle = 0;
+    last_llr_time = 0.0;
+    stall_done = 1'b0;
+    llr_waiting = 1'b0;
+    llr_waiting_word = '0;
+    sample_waiting = 1'b0;
+    sample_waiting_word = '0;
+    take_seen = 1'b0;
+    last_take = 0;
+    release_edges = 0;
+    core_reset_edges = 0;
+    apb_reset_edges = 0;
+    foreach (burst_go[i]) burst_go[i] = 1'b0;
+    foreach (hold_settings[i]) hold_settings[i] = 1'b0;
+    foreach (take_cycle[i]) take_cycle[i] = 0;
+    foreach (tlast_cycle[i]) tlast_cycle[i] = 0;
+    foreach (received_memory[i]) received_memory[i] = '0;
+    foreach (received_cycle[i]) received_cycle[i] = 0;
+    reset_shadow();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test=NAME given");
+      finish_run();
+    end
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
+    case_dir = {cases_root, "/", test_name};
+    load_case();
+    configure_run();
+    bursts_expected = burst_count;
+
+    watchdog_ns = 300000.0 + real'(sample_count) * 8.0 * period_ns * 3.0;
+    fork
+      begin
+        #(watchdog_ns);
+        summary_phase = 1'b1;
+        fail($sformatf("watchdog: run %s not done after %0.0f ns (%0d of %0d samples, %0d LLRs taken)", test_name,
+                       watchdog_ns, source_position, sample_count, received_count));
+        finish_run();
+      end
+    join_none
+
+    // power-up reset, released mid-cycle on both clocks
+    #143.7;
+    presetn = 1'b1;
+    #25.5;
+    rst_n = 1'b1;
+
+    check_reset_state();
+    if (test_name == "framing")
+      run_register_checks();
+
+    fork
+      drive_source();
+      drive_sink();
+      control_settings();
+      run_special();
+      check_busy_in_first_burst();
+    join_none
+
+    wait_for_traffic();
+    summary_phase = 1'b1;
+    if (check_flush)
+      report_flush();
+    if (test_name == "workload")
+      report_workload();
+    final_checks();
+    finish_run();
+  end
+
+endmodule

@@ -57,9 +57,11 @@ sample_tready is low:
 - while rst_n is asserted and until the first complete set of settings has
   arrived from the APB side after it (CONFIG_LOADED in STATUS is 1 from then
   on);
-- while no burst is open and no metric bank is free, so that the first sample
-  of a burst (sample_tuser high) is only taken when its first window has a
-  bank.
+- while no burst is open and fewer than two metric banks are free, so that
+  the first sample of a burst (sample_tuser high) is only taken when its
+  first two windows are sure of a bank (see Least gap between bursts in the
+  specification). While the rest of a burst is being discarded, the banks do
+  not hold sample_tready low.
 
 The burst framing rules and the symbols that give LLRs are given in the
 specification (Burst framing). The outcome of each framing case is:
@@ -97,7 +99,8 @@ Registers
 ---------
 
 Every register is 32 bits wide at a word address. Reserved bits read 0 and
-are not written. A transfer ends in its first access cycle (no wait states).
+are not written. A transfer ends in its first access cycle (no wait states),
+except just after an APB reset (see Resets).
 
 =======  ============  ======  =========================================================
 address  name          access  fields
@@ -140,7 +143,7 @@ OVERRUN          sticky: a window found no free metric bank
 
 Writing 1 to a sticky bit clears it. An event in the same pclk cycle as the
 write that clears it leaves the bit set. Each core event reaches STATUS within
-16 pclk cycles, and BUSY and BURST_COUNT follow the core within the same time.
+24 pclk cycles, and BUSY and BURST_COUNT follow the core within the same time.
 
 Settings path
 ~~~~~~~~~~~~~
@@ -186,14 +189,22 @@ both                             as at power-up
 
 No port takes a transfer while the logic behind it is in reset: sample_tready
 and llr_tvalid are low while rst_n is asserted and the two cycles after, and
-apb_ready is low while presetn is asserted. An APB transfer whose setup phase
-is in the first pclk cycle after presetn is released ends normally. A sample
-offered in the first cycle after rst_n is released waits for CONFIG_LOADED.
+apb_ready is low while presetn is asserted and the two pclk cycles after its
+release, while the reset synchronizer lets the registers go. An APB transfer
+whose setup phase is in the first pclk cycle after presetn is released is
+held by one or two wait states and then ends normally. A sample offered in
+the first cycle after rst_n is released waits for CONFIG_LOADED.
 
 Stalls
 ------
 
-[derived once the sequencer is built]
+llr_tready can be low for up to ``56W`` cycles at a time (1,792 at W = 32,
+896 at W = 16) without any loss, with W the window length of the running
+burst. A longer stall fills the LLR buffer, the recursions stop, and the
+metric banks are not released. The window whose first sample then finds no
+free bank ends the burst (OVERRUN): the burst's last LLR is the last of the
+window before it and carries llr_tlast, the rest of the burst is discarded,
+and the next burst starts once two banks are free.
 
 Test pins
 ---------

@@ -244,15 +244,85 @@ LANES lanes do the 16 MACs of a sample in ``ceil(16 / LANES)`` cycles, as the
 sample arrives, and the 64 branch metrics of a symbol in
 ``ceil(64 / LANES)`` cycles.
 
+The detector is built with LANES = 3. The first synthesis gave 63,500 cells
+at three lanes and 66,700 at four, so three lanes come nearest the planned
+37,000 (see Physical plan).
+
 Survivor loop
 ~~~~~~~~~~~~~
 
-[derived once the RTL pipeline depths are fixed]
+The correlations of a symbol are ready ``ceil(16 / LANES) + 6`` cycles after
+its fourth sample reaches the correlator, when ``sym_valid`` is high (cycle 0
+below). The metrics of the symbol are formed from cycle 0, one lane step per
+cycle, and reach the add-compare-select four cycles after their step, through
+one cycle in the metric queue from four lanes on. The add-compare-select and
+the reference update take six stages, and every survivor field of a
+destination is written in the last one. The oldest terms are read from the
+history RAM by predecessor in cycles 0 to 15, rotated, and removed from the
+references in place, so the update never waits for a read. The history RAM
+slot is a free-running symbol counter modulo 16.
 
-Slots and flush
+The next symbol can start at cycle 32, so the last survivor write must be
+made by cycle 31:
+
+======  ================  ===============  ==============  ==========  ======
+LANES   metric cycles     last metric      ACS of state    last write  spare
+                          step             15
+======  ================  ===============  ==============  ==========  ======
+3       22                21               26              31          0
+4       16                15               21              26          5
+5       13                12               21              26          5
+6       11                10               21              26          5
+7       10                9                21              26          5
+8       8                 7                21              26          5
+======  ================  ===============  ==============  ==========  ======
+
+Assertions in the reference unit check that no survivor write comes after
+cycle 31 and that no symbol arrives while the one before is in flight.
+
+Recursions
+~~~~~~~~~~
+
+Each recursion reads one metric word a cycle, 16 cycles a symbol. From start
+to done, a window of ``n`` symbols takes ``16n + 6`` cycles in the forward
+recursion, ``16n + 7`` in the warm-up recursion and ``16n + 14`` in the final
+recursion.
+
+Steps and flush
 ~~~~~~~~~~~~~~~
 
-[derived once the sequencer is built]
+A window is published once it is known whether it is the last of its burst:
+when the first metric word of the burst's next symbol arrives, or when the
+burst has ended and its last word is written. The sequencer runs the
+recursions in steps. A step starts when the three recursions of the step
+before are done, when a half of the LLR buffer is free if the final recursion
+will run, and when a published window is waiting or a window in the pipeline
+is the last of its burst. At a step the final recursion takes the window that
+was in the forward place, the forward recursion takes the window that was in
+the warm-up place, and the warm-up place takes the oldest published window.
+The warm-up of a burst's first window is skipped. A burst's first window
+stays in the warm-up place while the burst before it flushes, because its
+final recursion needs the warm-up of its own successor.
+
+In steady state window ``t - 1`` is warmed up, window ``t - 2`` runs forward
+and window ``t - 3`` gets its LLRs while window ``t`` is written. At the end
+of a burst the remaining work runs in three steps at full recursion speed.
+The last LLR follows the last sample by about ``49W + 100`` cycles (1,668 at
+W = 32), against the limit of 3,200. The bench measures 1,657 cycles on the
+workload and at most 1,122 on a train of one-window bursts.
+
+Least gap between bursts
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst's second window needs a metric bank ``32W`` cycles after its first
+sample, and the oldest window still held by an earlier burst can be two
+recursions of a longer window away from its release. So the first sample of
+a burst is only taken while two banks are free. After a burst whose last
+window holds one symbol, the second bank comes free about ``32W + 46`` cycles
+after its TLAST, with W the window length of the burst that ended. The least
+gap between bursts is therefore at most ``32W + 64`` cycles (1,088 at
+W = 32). When the last window holds 20 symbols or more, a burst may follow at
+once. Later windows of a burst never wait for a bank.
 
 Physical plan
 -------------

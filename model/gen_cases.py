@@ -116,14 +116,14 @@ def noise_free():
 def back_to_back():
     case = Case(103)
     case.burst(64, Settings(h0=4, h1=5), phase=0.4)
-    case.burst(48, Settings(h0=5, h1=4), phase=2.2)
+    case.burst(48, Settings(h0=5, h1=4, obs_len=6, metric_shift=17), phase=2.2)
     case.burst(40, Settings(h0=5, h1=4, obs_len=5), phase=-1.9)
     return case
 
 
 def short_last():
     case = Case(104)
-    for length, window in [(33, 32), (17, 16), (40, 32), (1, 16)]:
+    for length, window in [(33, 32), (17, 16), (40, 32), (1, 16), (65, 32), (70, 32), (33, 16), (40, 16)]:
         case.burst(length, Settings(bcjr_len=window))
     return case
 
@@ -158,7 +158,7 @@ def apb_reset():
 
 def stall_short():
     case = Case(109)
-    case.burst(192, esn0_db=10.0)
+    case.burst(480, esn0_db=10.0)
     return case
 
 

@@ -11,6 +11,7 @@ module burst_sequencer
   input  logic        burst_end,
   input  logic [15:0] burst_symbols,
   output logic        bank_free,
+  output logic        start_free,
 
   input  logic        mw_valid,
   input  logic [31:0] mw_data,
@@ -111,6 +112,7 @@ module burst_sequencer
   logic          step;
   logic          take;
   logic          warmup_runs;
+  logic          wu_hold;
 
   // bank count
   logic [2:0]    banks_used;
@@ -148,6 +150,10 @@ module burst_sequencer
   assign take = pend_count != 3'd0;
   assign step = ~wu_run & ~fw_run & ~fi_run & (~fw_valid | llr_half_free) & (take | flush);
   assign warmup_runs = take & ~pend_window.first;
+
+  // a burst's first window stays in WU while the burst before it flushes,
+  // because its final needs the warm-up of its successor
+  assign wu_hold = ~take & wu_valid & ~wu_window.last;
 
   // burst records
   always_ff @(posedge clk or negedge rst_n) begin
@@ -263,22 +269,24 @@ module burst_sequencer
       fi_fm_sel <= 1'b0;
     end else begin
       wu_start <= step & warmup_runs;
-      fw_start <= step & wu_valid;
+      fw_start <= step & wu_valid & ~wu_hold;
       fi_start <= step & fw_valid;
       pend_count <= pend_count + {2'd0, publish} - {2'd0, step & take};
 
       if (step) begin
         pend_bank <= pend_bank + {1'b0, take};
-        wu_valid <= take;
-        fw_valid <= wu_valid;
-        wu_window <= pend_window;
+        if (!wu_hold) begin
+          wu_valid <= take;
+          wu_window <= pend_window;
+        end
+        fw_valid <= wu_valid & ~wu_hold;
         fw_window <= wu_window;
         fi_window <= fw_window;
         wu_run <= warmup_runs;
-        fw_run <= wu_valid;
+        fw_run <= wu_valid & ~wu_hold;
         fi_run <= fw_valid;
         fi_fm_sel <= fw_fm_sel;
-        if (wu_valid) begin
+        if (wu_valid && !wu_hold) begin
           fw_fm_sel <= fm_next;
           fm_next <= ~fm_next;
         end
@@ -317,7 +325,7 @@ module burst_sequencer
         if (warmup_runs) begin
           owner_warmup[pend_bank] <= 1'b1;
         end
-        if (wu_valid) begin
+        if (wu_valid && !wu_hold) begin
           owner_forward[wu_window.bank] <= 1'b1;
         end
         if (fw_valid) begin
@@ -332,14 +340,20 @@ module burst_sequencer
   // bank count
   assign banks_used_next = banks_used + {2'd0, bank_reserve} - {2'd0, bank_unreserve} - {2'd0, fi_done};
 
+  // A new burst's second window needs a bank 32W cycles after its first
+  // sample, and the oldest window still held may be two recursions of a longer
+  // window away from its release. A burst therefore starts only with two banks
+  // free.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       banks_used <= '0;
       bank_free <= 1'b1;
+      start_free <= 1'b1;
       busy <= 1'b0;
     end else begin
       banks_used <= banks_used_next;
       bank_free <= banks_used_next != 3'(BANKS);
+      start_free <= banks_used_next < 3'(BANKS - 1);
       busy <= (banks_used != 3'd0) | (record_count != 3'd0) | llr_busy;
     end
   end

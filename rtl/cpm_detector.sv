@@ -87,6 +87,7 @@ module cpm_detector
 
   // sequencer and metric banks
   logic        bank_free;
+  logic        start_free;
   logic        wr_en;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
@@ -241,6 +242,7 @@ module cpm_detector
     .config_loaded  (config_loaded),
     .pending_cfg    (pending_cfg),
     .bank_free      (bank_free),
+    .start_free     (start_free),
     .smp_valid      (smp_valid),
     .smp_first      (smp_first),
     .smp_n          (smp_n),
@@ -332,6 +334,7 @@ module cpm_detector
     .burst_end      (burst_end),
     .burst_symbols  (burst_symbols),
     .bank_free      (bank_free),
+    .start_free     (start_free),
     .mw_valid       (mw_valid),
     .mw_data        (mw_data),
     .mw_state       (mw_state),

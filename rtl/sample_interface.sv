@@ -13,6 +13,7 @@ module sample_interface
   input  logic        config_loaded,
   input  burst_cfg_t  pending_cfg,
   input  logic        bank_free,
+  input  logic        start_free,
 
   output logic        smp_valid,
   output logic        smp_first,
@@ -106,9 +107,10 @@ module sample_interface
         sample_index_next = 2'd1;
         discarding_next = 1'b0;
 
-        // A tuser taken while another burst is open may find no bank. The new
-        // burst then ends at once with no symbol and is flagged as an overrun.
-        if (bank_free) begin
+        // A tuser taken while another burst is open may find no bank for a
+        // start. The new burst then ends at once with no symbol and is flagged
+        // as an overrun.
+        if (start_free) begin
           reserve_now = 1'b1;
           forward = 1'b1;
           window_empty_next = 1'b1;
@@ -190,7 +192,7 @@ module sample_interface
       window_position <= 6'd0;
       window_empty <= 1'b0;
     end else begin
-      ready <= config_loaded && (hold_count_next == 3'd0) && (open_next || discarding_next || bank_free);
+      ready <= config_loaded && (hold_count_next == 3'd0) && (open_next || discarding_next || start_free);
       hold_count <= hold_count_next;
       open <= open_next;
       discarding <= discarding_next;

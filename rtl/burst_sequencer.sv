@@ -138,13 +138,11 @@ module burst_sequencer
   assign record_pop = publish_last;
   assign place = new_window ? 5'd0 : window_symbols[4:0];
 
-  assign pend_window = '{
-    bank:      pend_bank,
-    symbols:   desc_symbols[pend_bank],
-    first:     desc_first[pend_bank],
-    last:      desc_last[pend_bank],
-    llr_shift: desc_shift[pend_bank]
-  };
+  assign pend_window.bank = pend_bank;
+  assign pend_window.symbols = desc_symbols[pend_bank];
+  assign pend_window.first = desc_first[pend_bank];
+  assign pend_window.last = desc_last[pend_bank];
+  assign pend_window.llr_shift = desc_shift[pend_bank];
 
   assign flush = (wu_valid & wu_window.last) | (fw_valid & fw_window.last);
   assign take = pend_count != 3'd0;
@@ -171,12 +169,10 @@ module burst_sequencer
         records[newest].symbols <= burst_symbols;
       end
       if (record_push) begin
-        records[push_index] <= '{
-          length:    burst_cfg.bcjr_len,
-          llr_shift: burst_cfg.llr_shift,
-          ended:     1'b0,
-          symbols:   16'd0
-        };
+        records[push_index].length <= burst_cfg.bcjr_len;
+        records[push_index].llr_shift <= burst_cfg.llr_shift;
+        records[push_index].ended <= 1'b0;
+        records[push_index].symbols <= 16'd0;
       end
       record_tail <= push_index + {1'b0, record_push};
       record_head <= record_head + {1'b0, record_pop};

@@ -318,11 +318,13 @@ A burst's second window needs a metric bank ``32W`` cycles after its first
 sample, and the oldest window still held by an earlier burst can be two
 recursions of a longer window away from its release. So the first sample of
 a burst is only taken while two banks are free. After a burst whose last
-window holds one symbol, the second bank comes free about ``32W + 46`` cycles
-after its TLAST, with W the window length of the burst that ended. The least
-gap between bursts is therefore at most ``32W + 64`` cycles (1,088 at
-W = 32). When the last window holds 20 symbols or more, a burst may follow at
-once. Later windows of a burst never wait for a bank.
+window holds one symbol, the second bank comes free about ``32W + 46``
+cycles after its TLAST. Here W is the longest window length of the bursts
+that still have LLRs to send when the burst before ends, because their
+windows release the banks. The least gap between bursts is therefore at most
+``32W + 64`` cycles with that W (1,088 at W = 32). When the last window holds
+20 symbols or more, a burst may follow at once. Later windows of a burst
+never wait for a bank.
 
 Physical plan
 -------------

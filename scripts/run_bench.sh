@@ -77,7 +77,7 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
     printf 'FAIL %-16s %6.1f s  %s\n' "$run" "$seconds" "$verdict"
   fi
-  grep '^FIGURE ' "$log" | sed 's/^/     /' || true
+  grep -e '^FIGURE ' -e '^\[.*\] gap ' "$log" | sed 's/^/     /' || true
 done
 
 echo "$passed passed, $failed failed"

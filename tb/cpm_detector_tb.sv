@@ -29,8 +29,12 @@ module cpm_detector_tb;
   localparam real LOAD_LIMIT_NS   = 400.0;
   localparam int  FLUSH_LIMIT     = 3200;
   localparam real SYMBOL_LIMIT    = 32.0;
-  localparam int  SHORT_STALL     = 400;
+  localparam int  STATUS_CYCLES   = 24;
+  localparam int  RESET_WAITS     = 2;
+  localparam int  STALL_FACTOR    = 56;
   localparam int  LONG_STALL      = 6000;
+  localparam int  GAP_FACTOR      = 32;
+  localparam int  GAP_MARGIN      = 64;
   localparam int  DRAIN_CYCLES    = 3400;
   localparam real DRIVE_DELAY     = 1.0;
 
@@ -167,6 +171,8 @@ module cpm_detector_tb;
   int          truncation_count;
   int          burst_first_llr [MAX_BURSTS];
   int          burst_last_sample [MAX_BURSTS];
+  bit          burst_body [MAX_SAMPLES];
+  int          llr_burst [MAX_LLRS];
 
   function automatic bit file_exists(string path);
     int handle;
@@ -207,6 +213,8 @@ module cpm_detector_tb;
     foreach (burst_llrs[i]) burst_llrs[i] = '0;
     foreach (llr_memory[i]) llr_memory[i] = '0;
     foreach (symbol_memory[i]) symbol_memory[i] = '0;
+    foreach (burst_body[i]) burst_body[i] = 1'b0;
+    foreach (llr_burst[i]) llr_burst[i] = 0;
     status_memory[0] = '0;
 
     $readmemh({case_dir, "/counts.hex"}, counts);
@@ -243,11 +251,15 @@ module cpm_detector_tb;
         if (!llr_memory[total + int'(burst_llrs[burst]) - 1][17])
           fail($sformatf("case: the last LLR of burst %0d has no tlast", burst));
       end
+      for (int index = total; index < total + int'(burst_llrs[burst]) && index < MAX_LLRS; index++)
+        llr_burst[index] = burst;
       total += int'(burst_llrs[burst]);
       position = int'(burst_start[burst]);
       while (position + 1 < sample_count && !sample_memory[position][33] && !sample_memory[position + 1][32])
         position++;
       burst_last_sample[burst] = position;
+      for (int index = int'(burst_start[burst]) + 1; index <= position; index++)
+        burst_body[index] = 1'b1;
     end
     if (total != llr_count)
       fail($sformatf("case: burst LLR counts add up to %0d, counts.hex gives %0d", total, llr_count));
@@ -301,6 +313,9 @@ module cpm_detector_tb;
   bit  apb_lock;
   real last_write_end;
   real last_setup_end;
+  int  last_setup_cycle;
+  int  last_waits;
+  int  apb_release_edges;
 
   task automatic apb_acquire();
     while (apb_lock) @(posedge pclk);
@@ -322,9 +337,13 @@ module cpm_detector_tb;
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error);
     int waits;
+    int setup_cycle;
+    int allowed_waits;
 
     @(posedge pclk);
     #(DRIVE_DELAY);
+    setup_cycle = apb_release_edges;
+    allowed_waits = (setup_cycle == 1) ? RESET_WAITS : 0;
     apb_sel = 1'b1;
     apb_enable = 1'b0;
     apb_write = write;
@@ -336,12 +355,21 @@ module cpm_detector_tb;
     apb_enable = 1'b1;
     @(negedge pclk);
     waits = 0;
-    if (!apb_ready)
-      fail($sformatf("apb_ready low in the first access cycle (%s %03h)", access_name(write), address));
     while (!apb_ready && waits < 16) begin
       @(negedge pclk);
       waits++;
     end
+
+    // wait states only for a setup phase in the first pclk cycle after the presetn release
+    if (!apb_ready)
+      fail($sformatf("%s %03h did not end within %0d wait states", access_name(write), address, waits));
+    else if (setup_cycle == 1 && (waits < 1 || waits > allowed_waits))
+      fail($sformatf("%s %03h set up in the first pclk cycle after presetn ended after %0d wait states, %s %0d",
+                     access_name(write), address, waits, "expected 1 to", allowed_waits));
+    else if (setup_cycle != 1 && waits > allowed_waits)
+      fail($sformatf("%s %03h ended after %0d wait states, expected none", access_name(write), address, waits));
+    last_setup_cycle = setup_cycle;
+    last_waits = waits;
     read_data = apb_rdata;
     error = apb_slverr;
     @(posedge pclk);
@@ -452,6 +480,15 @@ module cpm_detector_tb;
     end
   endtask
 
+  // the setup phase of a read that starts from here ends over 24 pclk cycles after the event
+  task automatic wait_status(input real event_time);
+    real ready_time;
+
+    ready_time = event_time + real'(STATUS_CYCLES - 1) * PCLK_PERIOD_NS;
+    if ($realtime < ready_time)
+      #(ready_time - $realtime);
+  endtask
+
   task automatic wait_config_loaded(input string what);
     logic [31:0] status;
     real start;
@@ -472,7 +509,6 @@ module cpm_detector_tb;
   bit          burst_go [MAX_BURSTS];
   bit          early_settings;
   bit          decoy_writes;
-  bit          full_rate_check;
   int          source_gap_limit;
   int          source_position;
   int          bursts_started;
@@ -480,6 +516,7 @@ module cpm_detector_tb;
   int          resume_index;
   int          resume_burst;
   longint      take_cycle [MAX_SAMPLES];
+  real         burst_take_time [MAX_BURSTS];
   real         first_take_time;
   real         last_take_time;
 
@@ -494,13 +531,58 @@ module cpm_detector_tb;
   int          tlast_count;
   longint      last_llr_cycle;
   real         last_llr_time;
+  longint      burst_end_cycle [MAX_BURSTS];
+
+  // least gap after a TLAST, for a burst offered in the cycle after it
+  int burst_gap [MAX_BURSTS];
+  bit gap_check;
+
+  // An earlier burst sets W only while its last LLR is still to come at the edge that took the TLAST. One taken
+  // at that same edge no longer counts, and the burst that ended always does.
+  function automatic void check_gap(int burst, bit prompt, longint tlast_take, longint now);
+    int first;
+    int window;
+    int window_burst;
+    int candidate;
+    int limit;
+    longint gap;
+
+    first = int'(burst_start[burst]);
+    if (!prompt || first != burst_last_sample[burst - 1] + 1 || !sample_memory[first - 1][33]) begin
+      if (early_settings)
+        $display("[%0.3f ns] burst %0d not offered at once after burst %0d", $realtime, burst, burst - 1);
+      return;
+    end
+
+    // longest window still sending
+    window_burst = burst - 1;
+    window = int'(settings_memory[4 * window_burst + 1][13:8]);
+    for (int earlier = resume_burst; earlier < burst - 1; earlier++) begin
+      if (burst_llrs[earlier] == 0 || (burst_end_cycle[earlier] >= 0 && burst_end_cycle[earlier] <= tlast_take))
+        continue;
+      candidate = int'(settings_memory[4 * earlier + 1][13:8]);
+      if (candidate > window) begin
+        window = candidate;
+        window_burst = earlier;
+      end
+    end
+
+    gap = now - tlast_take;
+    limit = GAP_FACTOR * window + GAP_MARGIN;
+    burst_gap[burst] = int'(gap);
+    $display("[%0.3f ns] gap %0d cycles from the TLAST of burst %0d to burst %0d, limit %0d at W = %0d of burst %0d",
+             $realtime, gap, burst - 1, burst, limit, window, window_burst);
+    if (gap_check && gap > limit)
+      fail($sformatf("burst %0d taken %0d cycles after the TLAST of burst %0d, limit %0d at W = %0d of burst %0d",
+                     burst, gap, burst - 1, limit, window, window_burst));
+  endfunction
 
   // samples
   task automatic drive_source();
     int index;
     int burst;
     int gap;
-    bit continuous;
+    bit prompt;
     bit taken;
     bit late;
     longint previous_take;
@@ -508,7 +590,7 @@ module cpm_detector_tb;
 
     index = 0;
     burst = 0;
-    continuous = 1'b0;
+    prompt = 1'b0;
     previous_take = -1;
     @(posedge clk);
     #(DRIVE_DELAY);
@@ -516,7 +598,7 @@ module cpm_detector_tb;
       if (burst < burst_count && index == int'(burst_start[burst])) begin
         if (!burst_go[burst]) begin
           sample_tvalid = 1'b0;
-          continuous = 1'b0;
+          prompt = 1'b0;
           while (!burst_go[burst]) begin
             @(posedge clk);
             #(DRIVE_DELAY);
@@ -528,7 +610,7 @@ module cpm_detector_tb;
       gap = (source_gap_limit > 0) ? $urandom_range(source_gap_limit, 0) : 0;
       if (gap > 0) begin
         sample_tvalid = 1'b0;
-        continuous = 1'b0;
+        prompt = 1'b0;
         repeat (gap) @(posedge clk);
         #(DRIVE_DELAY);
       end
@@ -542,8 +624,8 @@ module cpm_detector_tb;
         @(posedge clk);
         #(DRIVE_DELAY);
 
-        // an open burst never holds its next sample past its slot
-        if (full_rate_check && continuous && !sample_memory[index][32] && !taken && !late
+        // an open burst never holds its next sample past its slot, nor does the discard after a cut
+        if (prompt && burst_body[index] && !taken && !late
             && cycle - 1 - previous_take >= 8 && rst_n) begin
           fail($sformatf("sample %0d of an open burst not taken %0d cycles after the one before", index,
                          cycle - 1 - previous_take));
@@ -557,7 +639,7 @@ module cpm_detector_tb;
         index = resume_index;
         burst = resume_burst;
         source_position = index;
-        continuous = 1'b0;
+        prompt = 1'b0;
         previous_take = -1;
         @(posedge clk);
         #(DRIVE_DELAY);
@@ -568,20 +650,20 @@ module cpm_detector_tb;
       now = cycle - 1;
 
       // a sample of an open burst offered at once is taken one slot after the one before it
-      if (full_rate_check && continuous && !sample_memory[index][32] && !late && now - previous_take != 8)
+      if (prompt && burst_body[index] && !late && now - previous_take != 8)
         fail($sformatf("sample %0d taken %0d cycles after the one before, expected 8", index, now - previous_take));
       take_cycle[index] = now;
       if (first_take_time < 0.0)
         first_take_time = $realtime;
       last_take_time = $realtime;
       if (bursts_started < burst_count && index == int'(burst_start[bursts_started])) begin
-        if (early_settings && index > 0)
-          $display("[%0.3f ns] burst %0d taken %0d cycles after the sample before it", $realtime, bursts_started,
-                   now - take_cycle[index - 1]);
+        if (bursts_started > 0)
+          check_gap(bursts_started, prompt, previous_take, now);
+        burst_take_time[bursts_started] = $realtime - DRIVE_DELAY;
         bursts_started++;
       end
       previous_take = now;
-      continuous = !sample_memory[index][33];
+      prompt = 1'b1;
       index++;
       source_position = index;
     end
@@ -590,6 +672,9 @@ module cpm_detector_tb;
   endtask
 
   // burst settings
+  longint write_cycle [MAX_BURSTS];
+  longint loaded_cycle [MAX_BURSTS];
+
   task automatic load_settings(input int burst);
     bit wrote;
     logic [31:0] value;
@@ -598,6 +683,8 @@ module cpm_detector_tb;
     for (int field = 0; field < 4; field++) begin
       value = settings_memory[4 * burst + field] & field_mask(field);
       if (value != shadow[field]) begin
+        if (!wrote)
+          write_cycle[burst] = cycle;
         // a decoy value first, so that the real one is written while a set is in transit
         if (decoy_writes)
           write_register(12'h004 + 12'(4 * field), field == 1 ? 32'h0000_1B03 : 32'h0000_0707);
@@ -605,8 +692,10 @@ module cpm_detector_tb;
         wrote = 1'b1;
       end
     end
-    if (wrote)
+    if (wrote) begin
       wait_load(1'b1);
+      loaded_cycle[burst] = cycle;
+    end
   endtask
 
   bit hold_settings [MAX_BURSTS];
@@ -631,6 +720,10 @@ module cpm_detector_tb;
   int sink_mode;
   bit stall_done;
   int stall_burst;
+  int stall_count;
+  bit sink_running;
+  int low_cycles;
+  int longest_low;
 
   task automatic next_clk();
     @(posedge clk);
@@ -638,22 +731,37 @@ module cpm_detector_tb;
   endtask
 
   task automatic drive_sink();
+    int window;
+    int symbol;
+
     next_clk();
     llr_tready = 1'b1;
+    sink_running = 1'b1;
     case (sink_mode)
       1: forever begin
         next_clk();
         llr_tready = $urandom_range(99, 0) >= 25;
       end
-      2: forever begin
-        repeat ($urandom_range(1000, 500)) begin
+      // stalls of exactly the bound start 3W + 7 symbols apart, which leaves time to catch up and moves each
+      // one 7 symbols on in its window
+      2: begin
+        window = int'(settings_memory[4 * stall_burst + 1][13:8]);
+        for (int stall = 0; ; stall++) begin
+          symbol = 3 * window + 5 + stall * (3 * window + 7);
+          while (source_position < int'(burst_start[stall_burst]) + 4 * symbol) begin
+            next_clk();
+            llr_tready = $urandom_range(99, 0) >= 30;
+          end
           next_clk();
-          llr_tready = $urandom_range(99, 0) >= 30;
+          llr_tready = 1'b1;
+          next_clk();
+          $display("[%0.3f ns] llr_tready low for %0d cycles from symbol %0d (%0d in its window), %0d LLRs taken",
+                   $realtime, STALL_FACTOR * window, symbol, symbol % window, received_count);
+          llr_tready = 1'b0;
+          repeat (STALL_FACTOR * window) next_clk();
+          llr_tready = 1'b1;
+          stall_count++;
         end
-        next_clk();
-        llr_tready = 1'b0;
-        repeat (SHORT_STALL) next_clk();
-        llr_tready = 1'b1;
       end
       3: begin
         while (received_count <= burst_first_llr[stall_burst]) next_clk();
@@ -662,12 +770,22 @@ module cpm_detector_tb;
         llr_tready = 1'b0;
         repeat (LONG_STALL) next_clk();
         llr_tready = 1'b1;
+        stall_count++;
         $display("[%0.3f ns] llr_tready high again at sample %0d", $realtime, source_position);
         stall_done = 1'b1;
       end
       default: ;
     endcase
   endtask
+
+  always @(posedge clk) begin
+    if (sink_running && rst_n && !llr_tready)
+      low_cycles++;
+    else
+      low_cycles = 0;
+    if (low_cycles > longest_low)
+      longest_low = low_cycles;
+  end
 
   function automatic bit llr_sign_wrong(logic signed [7:0] llr, bit bit_value);
     return llr == 0 || ((llr > 0) == bit_value);
@@ -676,6 +794,7 @@ module cpm_detector_tb;
   always @(posedge clk) begin
     logic [17:0] word;
     logic [1:0]  symbol;
+    int          owner;
 
     if (llr_tvalid && llr_tready && !finished) begin
       word = {llr_tlast, llr_tuser, llr_tdata};
@@ -695,6 +814,11 @@ module cpm_detector_tb;
             symbol = symbol_memory[expect_index];
             if (llr_sign_wrong(word[7:0], symbol[1]) || llr_sign_wrong(word[15:8], symbol[1] ^ symbol[0]))
               fail($sformatf("LLR %0d (%05h) does not give symbol %0d", expect_index, word, symbol));
+          end
+          if (expect_index < llr_count) begin
+            owner = llr_burst[expect_index];
+            if (expect_index == burst_first_llr[owner] + int'(burst_llrs[owner]) - 1)
+              burst_end_cycle[owner] = cycle;
           end
           expect_index++;
           compared_count++;
@@ -771,6 +895,17 @@ module cpm_detector_tb;
       fail("apb_ready high after presetn was asserted");
   end
 
+  // low in the two pclk cycles after the release as well
+  always @(posedge pclk or negedge presetn)
+    if (!presetn)
+      apb_release_edges <= 0;
+    else if (apb_release_edges < 3)
+      apb_release_edges <= apb_release_edges + 1;
+
+  always @(negedge pclk)
+    if (apb_reset_edges >= 2 && presetn && apb_release_edges < 3 && apb_ready)
+      fail($sformatf("apb_ready high in pclk cycle %0d after the presetn release", apb_release_edges));
+
   // unknown control outputs
   always @(posedge clk) begin
     if (!rst_n && core_reset_edges < 2)
@@ -839,7 +974,7 @@ module cpm_detector_tb;
     if (burst_llrs[0] == 0)
       return;
     while (bursts_started == 0) @(posedge pclk);
-    repeat (20) @(posedge pclk);
+    wait_status(burst_take_time[0]);
     read_register(ADDR_STATUS, status);
     if (!status[BUSY])
       fail("BUSY clear while the first burst is open");
@@ -848,6 +983,7 @@ module cpm_detector_tb;
   task automatic run_core_reset();
     int prefix;
     logic [31:0] count;
+    real reset_time;
 
     // the second burst's settings reach the core during the first, so only a reload can bring them back
     hold_settings[1] = 1'b1;
@@ -859,6 +995,7 @@ module cpm_detector_tb;
     $display("[%0.3f ns] rst_n asserted at sample %0d with %0d LLRs taken", $realtime, source_position,
              received_count);
     assert_core_reset();
+    reset_time = $realtime;
     prefix = expect_index;
     if (prefix >= int'(burst_llrs[0]))
       fail("every LLR of the first burst came before the core reset");
@@ -872,6 +1009,7 @@ module cpm_detector_tb;
 
     wait_config_loaded("core reset");
     check_settings_registers("after core reset");
+    wait_status(reset_time);
     read_register(ADDR_BURST_COUNT, count);
     if (count != 0)
       fail($sformatf("BURST_COUNT %0d after core reset, expected 0", count));
@@ -894,10 +1032,16 @@ module cpm_detector_tb;
     apb_enable = 1'b0;
   endtask
 
+  task automatic check_first_access(input string what);
+    if (last_setup_cycle != 1)
+      fail($sformatf("bench: %s set up in pclk cycle %0d after the presetn release, not the first", what,
+                     last_setup_cycle));
+    $display("[%0.3f ns] %s after presetn ended after %0d wait states", $realtime, what, last_waits);
+  endtask
+
   task automatic run_apb_reset();
     int burst_length;
     logic [31:0] data;
-    real release_time;
 
     burst_length = int'(burst_start[1] - burst_start[0]);
     hold_settings[1] = 1'b1;
@@ -908,10 +1052,8 @@ module cpm_detector_tb;
     assert_apb_reset();
     apb_reset_access_in_reset();
     release_apb_reset();
-    release_time = $realtime;
     read_register_raw(ADDR_INDEX, data);
-    if (last_setup_end - release_time > PCLK_PERIOD_NS * 2.0)
-      fail("bench: first access after presetn did not start in the first pclk cycle");
+    check_first_access("INDEX read");
     if (data != reset_value(0))
       fail($sformatf("INDEX %08h in the first access after presetn, expected %08h", data, reset_value(0)));
     apb_release();
@@ -926,14 +1068,34 @@ module cpm_detector_tb;
     assert_apb_reset();
     repeat (4) @(posedge pclk);
     release_apb_reset();
-    release_time = $realtime;
     read_register_raw(ADDR_ID, data);
-    if (last_setup_end - release_time > PCLK_PERIOD_NS * 2.0)
-      fail("bench: first access after presetn did not start in the first pclk cycle");
+    check_first_access("ID read");
     if (data != {24'h43504D, 8'(LANES)})
       fail($sformatf("ID %08h in the first access after presetn", data));
     apb_release();
     check_settings_registers("after presetn in transit");
+    wait_load(1'b0);
+
+    // writes as the first access after presetn, one taken and one refused
+    apb_acquire();
+    assert_apb_reset();
+    repeat (2) @(posedge pclk);
+    release_apb_reset();
+    write_register_raw(ADDR_INDEX, 32'h0000_0405);
+    check_first_access("INDEX write");
+    apb_release();
+    check_settings_registers("after a write straight after presetn");
+    wait_load(1'b1);
+
+    apb_acquire();
+    assert_apb_reset();
+    repeat (2) @(posedge pclk);
+    release_apb_reset();
+    write_register_raw(ADDR_WINDOW, 32'h0000_2001);
+    check_first_access("refused WINDOW write");
+    apb_release();
+    check_settings_registers("after a refused write straight after presetn");
+    expect_register(ADDR_STATUS, 32'h0000_0100, 32'h0000_0F00, "CFG_ERR after a refused write straight after presetn");
     wait_load(1'b0);
     hold_settings[1] = 1'b0;
   endtask
@@ -1092,6 +1254,40 @@ module cpm_detector_tb;
                        received_memory[i], llr_memory[i], matched));
   endtask
 
+  // burst 1 must start in the slot after the TLAST of burst 0, on settings written while burst 0 ran
+  task automatic check_back_to_back();
+    bit same;
+
+    same = 1'b1;
+    for (int field = 0; field < 4; field++)
+      same &= settings_memory[field] == settings_memory[4 + field];
+    if (same)
+      fail("case: bursts 0 and 1 have the same settings");
+    if (write_cycle[1] < 0 || write_cycle[1] <= take_cycle[burst_start[0]]
+        || loaded_cycle[1] >= take_cycle[burst_last_sample[0]])
+      fail($sformatf("bench: settings of burst 1 written in cycles %0d to %0d, not within burst 0 (%0d to %0d)",
+                     write_cycle[1], loaded_cycle[1], take_cycle[burst_start[0]],
+                     take_cycle[burst_last_sample[0]]));
+    if (burst_gap[1] < 0)
+      fail("burst 1 was not offered in the cycle after the TLAST of burst 0");
+    else if (burst_gap[1] != 8)
+      fail($sformatf("burst 1 taken %0d cycles after the TLAST of burst 0, expected the next slot (8)",
+                     burst_gap[1]));
+  endtask
+
+  task automatic check_stalls();
+    int bound;
+
+    bound = STALL_FACTOR * int'(settings_memory[4 * stall_burst + 1][13:8]);
+    $display("[%0.3f ns] llr_tready low for at most %0d cycles at a time in %0d stalls, bound %0d", $realtime,
+             longest_low, stall_count, bound);
+    if (sink_mode == 2 && (stall_count < 3 || longest_low != bound))
+      fail($sformatf("bench: %0d stalls of at most %0d cycles, expected at least 3 of exactly %0d", stall_count,
+                     longest_low, bound));
+    if (sink_mode == 3 && longest_low <= bound)
+      fail($sformatf("bench: longest stall %0d cycles, which is within the bound of %0d", longest_low, bound));
+  endtask
+
   task automatic final_checks();
     logic [31:0] status;
     logic [31:0] count;
@@ -1101,6 +1297,10 @@ module cpm_detector_tb;
       fail($sformatf("%0d LLRs taken, expected %0d", expect_index, llr_count));
     if (test_name == "stall_long")
       compare_truncated();
+    if (sink_mode >= 2)
+      check_stalls();
+    if (test_name == "back_to_back")
+      check_back_to_back();
 
     read_register(ADDR_STATUS, status);
     sticky = status_memory[0][11:8];
@@ -1118,6 +1318,21 @@ module cpm_detector_tb;
              source_position, received_count, compared_count);
   endtask
 
+  // BUSY and BURST_COUNT follow the last LLR
+  task automatic check_idle();
+    logic [31:0] status;
+    logic [31:0] count;
+
+    wait_status(last_llr_time);
+    read_register(ADDR_STATUS, status);
+    if (status[BUSY])
+      fail($sformatf("BUSY still set %0d pclk cycles after the last LLR", STATUS_CYCLES));
+    read_register(ADDR_BURST_COUNT, count);
+    if (count != bursts_expected)
+      fail($sformatf("BURST_COUNT %0d %0d pclk cycles after the last LLR, expected %0d", count, STATUS_CYCLES,
+                     bursts_expected));
+  endtask
+
   task automatic wait_for_traffic();
     wait (source_done);
     if (test_name == "stall_long") begin
@@ -1125,6 +1340,7 @@ module cpm_detector_tb;
       while (cycle - last_llr_cycle < DRAIN_CYCLES) @(posedge clk);
     end else begin
       while (expect_index < llr_count) @(posedge clk);
+      check_idle();
       repeat (DRAIN_CYCLES) @(posedge clk);
     end
   endtask
@@ -1153,7 +1369,6 @@ module cpm_detector_tb;
   task automatic configure_run();
     early_settings = 1'b0;
     decoy_writes = 1'b0;
-    full_rate_check = 1'b1;
     source_gap_limit = 0;
     sink_mode = 0;
     compare_live = 1'b1;
@@ -1161,6 +1376,7 @@ module cpm_detector_tb;
     check_flush = 1'b1;
     print_burst_flush = 1'b0;
     stall_burst = 0;
+    gap_check = 1'b1;
     case (test_name)
       "workload", "partial_window", "apb_reset": ;
       "noise_free": sign_check = 1'b1;
@@ -1180,18 +1396,19 @@ module cpm_detector_tb;
       "stall_short": begin
         sink_mode = 2;
         check_flush = 1'b0;
+        if (status_memory[0][OVERRUN])
+          fail("case: stall_short expects OVERRUN");
       end
       "stall_long": begin
         sink_mode = 3;
         compare_live = 1'b0;
-        full_rate_check = 1'b0;
         check_flush = 1'b0;
+        gap_check = 1'b0;
         find_overrun_burst();
       end
       "framing": begin
         source_gap_limit = 3;
         sink_mode = 1;
-        full_rate_check = 1'b0;
         check_flush = 1'b0;
       end
       default: begin
@@ -1237,6 +1454,10 @@ module cpm_detector_tb;
     last_llr_cycle = 0;
     last_llr_time = 0.0;
     stall_done = 1'b0;
+    stall_count = 0;
+    sink_running = 1'b0;
+    low_cycles = 0;
+    longest_low = 0;
     llr_waiting = 1'b0;
     llr_waiting_word = '0;
     sample_waiting = 1'b0;
@@ -1246,9 +1467,16 @@ module cpm_detector_tb;
     release_edges = 0;
     core_reset_edges = 0;
     apb_reset_edges = 0;
+    apb_release_edges = 0;
+    last_setup_cycle = 0;
+    last_waits = 0;
     foreach (burst_go[i]) burst_go[i] = 1'b0;
     foreach (hold_settings[i]) hold_settings[i] = 1'b0;
     foreach (take_cycle[i]) take_cycle[i] = 0;
+    foreach (burst_gap[i]) burst_gap[i] = -1;
+    foreach (burst_end_cycle[i]) burst_end_cycle[i] = -1;
+    foreach (write_cycle[i]) write_cycle[i] = -1;
+    foreach (loaded_cycle[i]) loaded_cycle[i] = -1;
     foreach (tlast_cycle[i]) tlast_cycle[i] = 0;
     foreach (received_memory[i]) received_memory[i] = '0;
     foreach (received_cycle[i]) received_cycle[i] = 0;

@@ -208,16 +208,6 @@ foreach row [$block getRows] {
   }
 }
 if {$cut} { fail "$cut rows run into macro channels" }
-set in_channels 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  foreach channel $channels {
-    lassign $channel x1 y1 x2 y2
-    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} { incr in_channels; break }
-  }
-}
-if {$in_channels} { fail "$in_channels cells lie in macro channels" }
 
 # pin sides
 set column_low [[$bank2 getBBox] xMax]
@@ -278,9 +268,21 @@ foreach bus {scan_in scan_out} {
 }
 puts "$gates clock gates checked"
 
-# padding
-# Only a legal placement shows it, so the check runs from detailed placement on.
-if {[info exists ::env(CHECK_PADDING)] && $::env(CHECK_PADDING)} {
+# cells in channels and padding
+# Only a legal placement shows them, so these checks run from detailed
+# placement on.
+if {[info exists ::env(LEGALIZED)] && $::env(LEGALIZED)} {
+  set in_channels 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach channel $channels {
+      lassign $channel x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} { incr in_channels; break }
+    }
+  }
+  if {$in_channels} { fail "$in_channels cells lie in macro channels" }
+
   set padded {}
   set rows {}
   foreach inst [$block getInsts] {

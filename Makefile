@@ -1,0 +1,63 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+THREADS ?= 4
+LANES ?= 3
+CORNERS ?= slow fast
+FILE_LIST ?= $(CURDIR)/rtl/files.f
+FLOW_VARIANT ?= base
+
+DESIGN_CONFIG = $(CURDIR)/flow/config.mk
+include $(DESIGN_CONFIG)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+  FILE_LIST=$(FILE_LIST) LANES=$(LANES) NUM_CORES=$(THREADS) CORNERS="$(CORNERS)"
+RESULTS = $(WORK_HOME)/results/sky130hd/cpm_detector/$(FLOW_VARIANT)
+REPORTS = $(WORK_HOME)/reports/sky130hd/cpm_detector/$(FLOW_VARIANT)
+LOGS = $(WORK_HOME)/logs/sky130hd/cpm_detector/$(FLOW_VARIANT)
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+export RESULTS REPORTS
+export RESULTS_DIR = $(RESULTS)
+export REPORTS_DIR = $(REPORTS)
+export LOG_DIR = $(LOGS)
+export SCRIPTS_DIR = $(FLOW_HOME)/scripts
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+export PYTHON_EXE = python3
+
+.PHONY: views synth floorplan place ci-flow place-report check-floorplan ci-checks
+
+views:
+	flow/make_views.sh $(VIEWS_DIR)
+
+synth: views
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	grep "Chip area for top module" $(REPORTS)/synth_stat.txt
+	awk '/=== design hierarchy ===/ { found = 1 } found && / cells$$/ { print; exit }' $(REPORTS)/synth_stat.txt
+
+floorplan: views
+	$(ORFS) do-floorplan
+
+place: views
+	$(ORFS) do-place
+	$(MAKE) place-report
+	$(MAKE) check-floorplan ODB=$(RESULTS)/3_place.odb LEGALIZED=1
+
+ci-flow: synth
+	$(ORFS) do-floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(MAKE) ci-checks ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) check-floorplan ODB=$(RESULTS)/3_3_place_gp.odb
+
+ci-checks:
+	for mode in func shift; do \
+	  ODB=$(ODB) SDC=constraints/$$mode.sdc $(OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(LOGS)/ci_checks_$$mode.log && \
+	  ! grep -E "STA-[0-9]+.*not found" $(LOGS)/ci_checks_$$mode.log || exit 1; \
+	done
+
+place-report:
+	$(OPENROAD) flow/scripts/place_report.tcl 2>&1 | tee $(LOGS)/3_place_report.log
+
+check-floorplan:
+	ODB=$(ODB) $(OPENROAD) scripts/check_floorplan.tcl

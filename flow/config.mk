@@ -1,0 +1,73 @@
+export DESIGN_NAME = cpm_detector
+export PLATFORM = sky130hd
+
+PROJECT_HOME ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export PROJECT_HOME
+export VIEWS_DIR ?= $(PROJECT_HOME)/build/flow/views
+export WORK_HOME ?= $(PROJECT_HOME)/build/flow
+FILE_LIST ?= $(PROJECT_HOME)/rtl/files.f
+LIBS_REF = $(PDK_ROOT)/sky130A/libs.ref
+SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS = $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C.lib)
+sram_libs = $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro)_TT_1p8V_25C_$(1).lib)
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(dir $(FILE_LIST)),$(shell sed -e 's|//.*||' -e '/^[[:space:]]*[-+]/d' $(FILE_LIST)))
+export VERILOG_INCLUDE_DIRS = $(addprefix $(dir $(FILE_LIST)),$(shell sed -n 's|^[[:space:]]*+incdir+||p' $(FILE_LIST)))
+export LANES ?= 3
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = $(PROJECT_HOME)/flow/scripts/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 13021
+export CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_GATE_MIN_FLOPS = 8
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAMS),$(VIEWS_DIR)/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAMS),$(LIBS_REF)/sky130_sram_macros/gds/$(macro).gds)
+
+# timing corners
+export SDC_FILE = $(PROJECT_HOME)/constraints/func.sdc
+export FUNC_SDC = $(SDC_FILE)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIBS_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(call sram_libs,slow)
+export FAST_LIB_FILES = $(LIBS_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call sram_libs,fast)
+
+# floorplan
+export DIE_AREA ?= 0 0 2925.36 1950.24
+export CORE_AREA ?= 20.24 21.76 2906.28 1928.48
+export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/scripts/macros.tcl
+export MACRO_CHANNEL = 20 12
+export MACRO_PLACE_HALO = $(MACRO_CHANNEL)
+export TAPCELL_TCL = $(PROJECT_HOME)/flow/scripts/tapcell.tcl
+export PDN_MET4_PITCH = 29.44
+export PDN_MET5_PITCH = 102.76
+export PDN_TCL = $(PROJECT_HOME)/flow/scripts/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_HOME)/flow/scripts/reserved_tracks.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_HOME)/flow/scripts/scan.tcl
+export FASTROUTE_TCL = $(PROJECT_HOME)/flow/scripts/layers.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/scripts/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/scripts/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/scripts/padding.tcl
+export PLACE_DENSITY = 0.45
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+# improve_placement stopped the stage with site and overlap faults beside the
+# SRAM channels on a placement that check_placement passes, so only the
+# legalizer runs
+export ENABLE_DPO = 0
+
+# clock tree and routing
+export PRE_CTS_TCL = $(PROJECT_HOME)/flow/scripts/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/scripts/padding.tcl
+export HOLD_SLACK_MARGIN = 0.15

@@ -1,0 +1,149 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# ORFS may source this file inside a procedure, and the procedures below share
+# these values
+global core_llx reserved_origin reserved_pitch pin_depth pin_clearance site_width
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_urx - $core_llx}]
+
+# reserved met4 tracks
+set track_grid [$block findTrackGrid [$tech findLayer met4]]
+lassign [$track_grid getGridPatternX 0] track_origin track_count track_step
+set reserved_origin [expr {$track_origin / double($dbu)}]
+set reserved_pitch [expr {4 * $track_step / double($dbu)}]
+set pin_depth 1.06
+set pin_clearance 0.45
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { utl::error FLW 901 "expected one macro matching $pattern, found [llength $found]" }
+  return [lindex $found 0]
+}
+
+# Distance from the met4 pin rows on the east and west faces to the nearest
+# reserved track. The pins reach 1.06 um into the macro from either face.
+proc track_clearance {x width} {
+  global reserved_origin reserved_pitch pin_depth
+  set clearance 1e9
+  foreach {low high} [list $x [expr {$x + $pin_depth}] [expr {$x + $width - $pin_depth}] [expr {$x + $width}]] {
+    set below [expr {$reserved_origin + floor(($low - $reserved_origin) / $reserved_pitch) * $reserved_pitch}]
+    set above [expr {$below + $reserved_pitch}]
+    if {$above <= $high} { return 0.0 }
+    set clearance [expr {min($clearance, $low - $below, $above - $high)}]
+  }
+  return $clearance
+}
+
+# Nearest x to the target, on the site grid, that keeps both pin rows clear.
+# Row cuts beside a macro then stay on the site grid too.
+proc track_x {target width} {
+  global reserved_pitch site_width core_llx
+  set best {}
+  set start [expr {$core_llx + floor(($target - $core_llx) / $site_width) * $site_width}]
+  for {set step 0} {$step < round($reserved_pitch / $site_width)} {incr step} {
+    set x [expr {$start + $step * $site_width}]
+    set clearance [track_clearance $x $width]
+    if {$best eq "" || $clearance > [lindex $best 1] + 1e-6} { set best [list $x $clearance] }
+  }
+  return [lindex $best 0]
+}
+
+proc place {inst x y orientation} {
+  global pin_clearance
+  set master [$inst getMaster]
+  set width [expr {[$master getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[track_clearance $x $width] < $pin_clearance} {
+    utl::error FLW 902 "[$inst getName] at x $x puts a reserved met4 track on its pins"
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  utl::info FLW 903 [format "%s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$master getHeight] / double($dbu)}] [expr {[$master getWidth] / double($dbu)}]]
+}
+
+set history [find_macro *u_history_ram*]
+set forward_north [find_macro *u_forward_metric_ram0*]
+set forward_south [find_macro *u_forward_metric_ram1*]
+set bank_north_west [find_macro *u_metric_bank0*]
+set bank_north_east [find_macro *u_metric_bank1*]
+set bank_south_west [find_macro *u_metric_bank2*]
+set bank_south_east [find_macro *u_metric_bank3*]
+
+# met5 strap pairs
+# The SRAM supply rings turn horizontal on met4 once a macro stands up, so
+# macros sit where met5 strap pairs of the grid lie exactly on a ring's lower
+# or upper pair of sides. The lower pairs count from the south core edge and the
+# upper pairs from the north edge.
+set strap_pitch $::env(PDN_MET5_PITCH)
+
+# history RAM
+# Stands in the band west of centre, write face west to the correlator and read
+# face east to the reference unit.
+lassign [macro_size $history] width height
+set x [track_x [expr {$core_llx + 0.14 * $core_width}] $width]
+set y [expr {$core_lly + round(($core_ury - $core_lly - $height) / 2 / $strap_pitch) * $strap_pitch}]
+place $history $x $y R270
+
+# metric banks
+# Two standing pairs against the north and south edges. Each pair faces its
+# port 0 pins toward a logic column between the two banks.
+set column_width 220.0
+lassign [macro_size $bank_north_west] width height
+set west_x [track_x [expr {$core_llx + 0.34 * $core_width}] $width]
+set east_x [track_x [expr {$west_x + $width + $column_width}] $width]
+place $bank_north_west $west_x [expr {$core_ury - $height}] R90
+place $bank_north_east $east_x [expr {$core_ury - $height}] R270
+place $bank_south_west $west_x $core_lly R90
+place $bank_south_east $east_x $core_lly R270
+
+# forward-metric RAMs
+# In the north-east and south-east corners, flush with the core edges to within
+# a site, port 0 toward the final recursion west of them.
+lassign [macro_size $forward_north] width height
+set x [expr {$core_llx + floor(($core_urx - $width - $core_llx) / $site_width) * $site_width}]
+place $forward_north $x [expr {$core_ury - $height}] R270
+place $forward_south $x $core_lly R270
+
+# routing channels
+# Every face carries used or tied pins. Faces inside the core get a hard
+# placement blockage; faces on the core edge use the margin to the die.
+lassign $::env(MACRO_CHANNEL) met4_channel met3_channel
+foreach inst [list $history $forward_north $forward_south $bank_north_west $bank_north_east $bank_south_west $bank_south_east] {
+  set box [$inst getBBox]
+  set llx [expr {[$box xMin] / double($dbu)}]
+  set lly [expr {[$box yMin] / double($dbu)}]
+  set urx [expr {[$box xMax] / double($dbu)}]
+  set ury [expr {[$box yMax] / double($dbu)}]
+  set faces [list \
+    [list $llx $core_llx [expr {$llx - $met4_channel}] $lly $llx $ury] \
+    [list $urx $core_urx $urx $lly [expr {$urx + $met4_channel}] $ury] \
+    [list $lly $core_lly [expr {$llx - $met4_channel}] [expr {$lly - $met3_channel}] [expr {$urx + $met4_channel}] $lly] \
+    [list $ury $core_ury [expr {$llx - $met4_channel}] $ury [expr {$urx + $met4_channel}] [expr {$ury + $met3_channel}]]]
+  foreach face $faces {
+    lassign $face edge core_edge x1 y1 x2 y2
+    if {abs($edge - $core_edge) < $site_width} continue
+    set x1 [expr {max($x1, $core_llx)}]
+    set x2 [expr {min($x2, $core_urx)}]
+    set y1 [expr {max($y1, $core_lly)}]
+    set y2 [expr {min($y2, $core_ury)}]
+    odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  }
+}

@@ -26,3 +26,16 @@ mode = "func"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "idle_end_ns"
+
+# every port, driven and loaded as the constraints say
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 15
+
+# scan shift at 25 MHz, from the chip's test logic
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]

@@ -23,9 +23,12 @@ export REPORTS_DIR = $(REPORTS)
 export LOG_DIR = $(LOGS)
 export SCRIPTS_DIR = $(FLOW_HOME)/scripts
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-export PYTHON_EXE = python3
+export PYTHON_EXE ?= /usr/bin/python3
+PYTHON ?= /usr/bin/python3
+SIGNOFF_CONFIG = signoff/cpm_detector.toml
 
-.PHONY: views synth floorplan place ci-flow place-report check-floorplan ci-checks
+.PHONY: views synth floorplan place ci-flow place-report check-floorplan ci-checks \
+  ci model-check bench lanes signoff-function signoff-early
 
 views:
 	flow/make_views.sh $(VIEWS_DIR)
@@ -61,3 +64,24 @@ place-report:
 
 check-floorplan:
 	ODB=$(ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# checks run on every landing
+model-check:
+	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/cpm_model.py check
+
+bench:
+	bash scripts/run_bench.sh
+
+lanes:
+	bash scripts/run_bench.sh -l 3
+	bash scripts/run_bench.sh -l 8
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(THREADS)
+
+ci:
+	bash scripts/ci.sh

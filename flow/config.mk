@@ -17,7 +17,7 @@ export VERILOG_INCLUDE_DIRS = $(addprefix $(dir $(FILE_LIST)),$(shell sed -n 's|
 export LANES ?= 3
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_HIERARCHICAL = 1
+export SYNTH_HIERARCHICAL = 0
 export SYNTH_SCRIPT = $(PROJECT_HOME)/flow/scripts/synth.tcl
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
@@ -37,8 +37,8 @@ export SLOW_LIB_FILES = $(LIBS_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C
 export FAST_LIB_FILES = $(LIBS_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call sram_libs,fast)
 
 # floorplan
-export DIE_AREA ?= 0 0 2925.36 1950.24
-export CORE_AREA ?= 20.24 21.76 2906.28 1928.48
+export DIE_AREA ?= 0 0 2872.24 1914.88
+export CORE_AREA ?= 20.24 21.76 2852.00 1893.12
 export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/scripts/macros.tcl
 export MACRO_CHANNEL = 20 12
 export MACRO_PLACE_HALO = $(MACRO_CHANNEL)

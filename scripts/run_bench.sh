@@ -1,13 +1,15 @@
 #!/usr/bin/env bash
-# usage: scripts/run_bench.sh [-l LANES] [RUN ...]
+# usage: scripts/run_bench.sh [-l LANES] [-r 0|1|2] [RUN ...]
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 lanes=""
-while getopts "l:" option; do
+power_up=0
+while getopts "l:r:" option; do
   case $option in
     l) lanes=$OPTARG ;;
-    *) echo "usage: $0 [-l LANES] [RUN ...]" >&2; exit 2 ;;
+    r) power_up=$OPTARG ;;
+    *) echo "usage: $0 [-l LANES] [-r 0|1|2] [RUN ...]" >&2; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
@@ -64,10 +66,12 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 \
 
 passed=0
 failed=0
+
+# registers without a reset start at zeros, ones or random values (-r 0, 1 or 2)
 for run in "${runs[@]}"; do
   log=$build/$run.log
   start=$(date +%s.%N)
-  "$build/obj/bench" +verilator+seed+1 +test="$run" +period_ns=13.021 > "$log" 2>&1 || true
+  "$build/obj/bench" +verilator+seed+1 +verilator+rand+reset+"$power_up" +test="$run" +period_ns=13.021 > "$log" 2>&1 || true
   seconds=$(awk -v start="$start" -v end="$(date +%s.%N)" 'BEGIN { print end - start }')
   verdict=$(grep -v -e '^FIGURE ' -e '^- ' -e '^[[:space:]]*$' "$log" | tail -1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log"; then

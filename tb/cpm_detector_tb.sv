@@ -311,6 +311,7 @@ module cpm_detector_tb;
 
   // apb master
   bit  apb_lock;
+  bit  apb_test_clock;
   real last_write_end;
   real last_setup_end;
   int  last_setup_cycle;
@@ -324,6 +325,21 @@ module cpm_detector_tb;
 
   task automatic apb_release();
     apb_lock = 1'b0;
+  endtask
+
+  // with test_mode high the registers run on clk, so the master follows it
+  task automatic apb_rising();
+    if (apb_test_clock)
+      @(posedge clk);
+    else
+      @(posedge pclk);
+  endtask
+
+  task automatic apb_falling();
+    if (apb_test_clock)
+      @(negedge clk);
+    else
+      @(negedge pclk);
   endtask
 
   function automatic string access_name(bit write);
@@ -340,7 +356,7 @@ module cpm_detector_tb;
     int setup_cycle;
     int allowed_waits;
 
-    @(posedge pclk);
+    apb_rising();
     #(DRIVE_DELAY);
     setup_cycle = apb_release_edges;
     allowed_waits = (setup_cycle == 1) ? RESET_WAITS : 0;
@@ -349,14 +365,14 @@ module cpm_detector_tb;
     apb_write = write;
     apb_addr = address;
     apb_wdata = write ? data : 32'h0;
-    @(posedge pclk);
+    apb_rising();
     last_setup_end = $realtime;
     #(DRIVE_DELAY);
     apb_enable = 1'b1;
-    @(negedge pclk);
+    apb_falling();
     waits = 0;
     while (!apb_ready && waits < 16) begin
-      @(negedge pclk);
+      apb_falling();
       waits++;
     end
 
@@ -372,7 +388,7 @@ module cpm_detector_tb;
     last_waits = waits;
     read_data = apb_rdata;
     error = apb_slverr;
-    @(posedge pclk);
+    apb_rising();
     if (write)
       last_write_end = $realtime;
     #(DRIVE_DELAY);
@@ -1100,6 +1116,39 @@ module cpm_detector_tb;
     hold_settings[1] = 1'b0;
   endtask
 
+  // test mode, with the core left running and presetn applied from the port
+  task automatic run_test_mode();
+    logic [31:0] status;
+
+    apb_acquire();
+    assert_apb_reset();
+    test_mode = 1'b1;
+    repeat (2) @(posedge pclk);
+    @(posedge clk);
+    #(period_ns * 0.43);
+    presetn = 1'b1;
+    reset_shadow();
+    apb_test_clock = 1'b1;
+
+    // keep clear of the pclk cycles that the presetn release checks watch
+    repeat (4) @(posedge pclk);
+    apb_release();
+    $display("[%0.3f ns] test_mode high, apb port on clk", $realtime);
+
+    check_id();
+    check_settings_registers("reset value in test mode");
+    write_register(ADDR_INDEX, 32'h0000_0A03);
+    write_register(ADDR_SCALE, 32'h0000_0311);
+    write_register(ADDR_WINDOW, 32'h0000_2001);
+    check_settings_registers("after writes in test mode");
+    wait_load(1'b1);
+    read_register(ADDR_STATUS, status);
+    if (status[11:0] != 12'h101)
+      fail($sformatf("STATUS %08h in test mode, expected CONFIG_LOADED and CFG_ERR alone", status));
+    write_register(ADDR_STATUS, 32'h0000_0100);
+    expect_register(ADDR_STATUS, 32'h0000_0001, 32'h0000_0F07, "STATUS after clearing CFG_ERR in test mode");
+  endtask
+
   task automatic run_register_checks();
     logic [31:0] data;
     logic [31:0] status;
@@ -1438,6 +1487,7 @@ module cpm_detector_tb;
     scan_en = 1'b0;
     scan_in = '0;
     apb_lock = 1'b0;
+    apb_test_clock = 1'b0;
     last_write_end = 0.0;
     last_setup_end = 0.0;
     source_position = 0;
@@ -1530,6 +1580,8 @@ module cpm_detector_tb;
     if (test_name == "workload")
       report_workload();
     final_checks();
+    if (test_name == "apb_reset")
+      run_test_mode();
     finish_run();
   end
 

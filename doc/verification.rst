@@ -1,0 +1,189 @@
+Verification
+============
+
+The detector is verified at its ports by one self-checking testbench
+(``cpm_detector_tb``) that Verilator builds with the RTL, the OpenRAM models
+of the two SRAM macros and behavioural models of the two kit cells that the
+RTL instantiates. Every run plays a case written by the reference model
+(``model/gen_cases.py``) and compares the LLR stream with it. The bench only
+drives and reads the ports of ``dut``. It uses no DPI, writes no file and
+overrides no parameter.
+
+Running the bench
+-----------------
+
+``bash scripts/run_bench.sh`` builds the bench under ``build/bench`` and runs
+all eleven runs, or only those named on the command line. ``-l LANES`` builds
+the design with another lane count. ``-r 1`` starts every register that has
+no reset at all ones and ``-r 2`` at random values, in place of zeros. The
+mutant check of the sign-off starts at all ones, so a run that depends on the
+power-up state should be repeated with ``-r 1``. A run passes when the last
+line of its log (``build/bench/RUN.log``) is ``BENCH PASS``, and the script
+prints the ``FIGURE`` lines and the least gaps of each run.
+
+The build takes about 32 s with four jobs, and the eleven runs take about 2 s
+together.
+
+Runs
+----
+
+=================  ==============================================================  ==================
+run                what it shows                                                   review rows
+=================  ==============================================================  ==================
+workload           One 320-symbol burst at the reset values and about 10 dB        none
+                   Es/N0, with the source always valid. It gives the symbol
+                   rate (32.000 cycles a symbol, limit 32), the flush (1,657
+                   cycles, limit 3,200) and the load and idle windows used for
+                   power.
+noise_free         1,200 noise-free symbols at OBS_LEN 8 and a carrier phase of    R1
+                   1.3 rad. Every LLR is bit-exact and its signs give the sent
+                   bits.
+back_to_back       Burst B is offered in the slot after the TLAST of burst A and   R2, R6, S2
+                   must be taken exactly 8 cycles after it, with other indices,
+                   OBS_LEN and METRIC_SHIFT written while A runs. Decoy values
+                   are written first, so the real ones are written while a set
+                   is in transit. Burst C follows at another phase and OBS_LEN.
+short_last         Eight bursts with short last windows at W = 32 and 16,          R6, R7, D1, D2
+                   including the 65-then-70-symbol train and a one-symbol last
+                   window. The least gap after every TLAST is checked against
+                   ``32W + 64`` cycles.
+shortest           A train of eight one-window bursts of 1 to 32 symbols. Each     R6, R8, D2
+                   flush is printed and must stay within 3,200 cycles (1,122 at
+                   most).
+partial_window     Four 52-symbol bursts with a 20-symbol last window, OBS_LEN     R10
+                   2 and 6, METRIC_SHIFT 17 and 19, LLR_SHIFT 1 and 3.
+core_reset         rst_n alone in the middle of a burst on other settings, a       R12, S1
+                   sample offered in the first cycle after the release, which
+                   must wait for CONFIG_LOADED, and a second burst whose
+                   settings reached the core before the reset. llr_tready is
+                   random.
+apb_reset          presetn alone while a burst runs, presetn while a set is in     R13, D5
+                   transit and accesses in the first pclk cycle after the
+                   release (one or two wait states), then a burst on the reset
+                   values. At the end test_mode is raised under presetn and the
+                   registers are written and read on clk (see Test mode below).
+stall_short        llr_tready low for exactly ``56W`` cycles four times in a       none
+                   480-symbol burst, with random gaps between. No LLR is lost.
+stall_long         llr_tready low for 6,000 cycles. OVERRUN is set and the         D3
+                   output is compared with the truncation alternative of the
+                   same length.
+framing            The register checks (refused writes with CFG_ERR and            none
+                   apb_slverr, read-only and unmapped addresses, reserved bits,
+                   write one to clear), then stray samples, TUSER without
+                   TLAST, TLAST off a symbol boundary, BURST_LEN cut and short
+                   and two bursts with no symbol. The source has random gaps
+                   and llr_tready is random.
+=================  ==============================================================  ==================
+
+The review rows are those of the design review. Every run also checks the
+port rules below:
+
+- llr_tdata, llr_tuser and llr_tlast are held while llr_tvalid is high and
+  llr_tready low, and llr_tvalid does not fall before the transfer,
+- sample_tready is low for seven cycles after a sample is taken, and a sample
+  of an open burst offered at once is taken eight cycles after the one before,
+- sample_tready and llr_tvalid are low while rst_n is asserted and for two
+  cycles after, and apb_ready is low while presetn is asserted and for two
+  pclk cycles after,
+- a transfer ends in its first access cycle, except a setup phase in the
+  first pclk cycle after presetn, which waits one or two cycles,
+- LOAD_PENDING clears within 400 ns of the last write, BUSY and BURST_COUNT
+  follow the core within 24 pclk cycles, and the sticky STATUS bits at the end
+  are those of the case.
+
+LLR checks
+----------
+
+Each transfer is compared as it is taken, all 18 bits of llr_tlast,
+llr_tuser and llr_tdata, with the next word of the case's LLR stream. A
+transfer beyond the stream, or a stream not finished at the end of the run,
+fails. On noise_free every LLR must also be nonzero with the sign of its sent
+bit.
+
+In core_reset the LLRs of the first burst are compared until the reset. The
+comparison then restarts at the first LLR of the second burst, so any LLR of
+the first burst that comes out after the reset fails.
+
+In stall_long the stream is recorded and compared at the end. The number of
+LLRs received selects the truncation alternative, which is the expected
+stream with the overrunning burst cut after its first K windows, and every
+word is compared with it. A length that matches no alternative fails.
+
+Test mode
+---------
+
+With test_mode at 1 the APB registers are clocked by clk and presetn reaches
+them without the synchronizer. At the end of apb_reset the bench asserts
+presetn, raises test_mode, releases presetn between two clk edges and then
+runs its APB master on clk. It checks ID and the reset values, writes INDEX
+and SCALE and a refused WINDOW value, waits for LOAD_PENDING to clear and
+expects STATUS to show CONFIG_LOADED and CFG_ERR alone before clearing
+CFG_ERR. Nothing is shifted, and scan_en stays at 0. The first access waits
+four pclk cycles after the release to stay clear of the pclk-timed reset
+checks.
+
+Mutant survivors
+----------------
+
+The mutant check of the sign-off was passing its bars with the ten survivors
+below. Each was read against the RTL. The one that changes the ports is now
+caught. The others are equivalent at the ports for the reason given.
+
+==========================================  ==========================================  ==========================================================
+mutant                                      change                                      outcome
+==========================================  ==========================================  ==========================================================
+ram_512x32.sv:29, u_metric_bank3            read0_issued stuck at 1                     Equivalent. rdata0 then reloads every cycle, but the three
+                                                                                        recursions take bank_rdata only in the cycle after their
+                                                                                        own read, when it holds the same word.
+ram_256x32.sv:41, u_forward_metric_ram0     read0_issued stuck at 1                     Equivalent. The final recursion takes fm_rdata only two
+                                                                                        stages after fm_re, in the cycle after the read.
+metric_queue.sv:57                          busy never reset                            Equivalent. busy is reloaded at every edge, the front-end
+                                                                                        clock gate is open during reset, and the reset
+                                                                                        synchronizer holds the core in reset for at least two
+                                                                                        edges, so busy is 0 before the release. It only drives a
+                                                                                        clock enable.
+core_config.sv:44                           status_word never reset (its BUSY bit)      Equivalent. The bit follows core_busy at every clk edge,
+                                                                                        and core_busy is 0 from the first edge in reset.
+final_recursion.sv:127                      init_re never reset                         Equivalent. The final clock gate is open during reset and
+                                                                                        the next value of init_re is 0 there.
+reference_unit.sv:262                       u1_valid never reset                        Equivalent. u1_valid follows mw_valid, which is reset,
+                                                                                        with the front-end clock running in reset.
+test_clock_mux.sv:8                         clk stuck at 1 at pin A1 of the APB clock   Caught by apb_reset. With test_mode high the registers
+                                            mux                                         get no clock, and every transfer of the test-mode part
+                                                                                        fails to end.
+final_recursion.sv:303                      condition inverted for llr_place            Equivalent. llr_place then holds the place of word 14 in
+                                                                                        the cycle of word 15, which is the same symbol, and it is
+                                                                                        read only with llr_valid.
+final_recursion.sv:320                      done stuck at 0 as the condition of         Equivalent. busy stays high after the first window, which
+                                            ``busy <= 1'b0``                            only keeps the final and LLR clock gates open. Every
+                                                                                        register behind them holds its value while idle.
+warmup_recursion.sv:133                     ``block_best > running`` stuck at 1         Equivalent. Each symbol is then normalized by the best of
+                                                                                        the last block instead of the largest, which adds the same
+                                                                                        offset to every state. The offset stays within 12 bits,
+                                                                                        and it cancels because the final recursion normalizes its
+                                                                                        start by the largest beta_in and forms each LLR as a
+                                                                                        difference.
+==========================================  ==========================================  ==========================================================
+
+The mutant check then gives:
+
+=======  ====================  ====================  =====
+draw     before                after                 bar
+=======  ====================  ====================  =====
+all      26 of 30 (86.7 %)     27 of 30 (90.0 %)     85 %
+control  14 of 20 (70.0 %)     14 of 20 (70.0 %)     70 %
+=======  ====================  ====================  =====
+
+The reset arguments hold in functional operation. In test mode the
+synchronizers are bypassed, so only an rst_n pulse shorter than one clk
+period could leave one of these registers stale, which the interface does
+not describe.
+
+The catch of the clock-mux mutant was confirmed on a copy of the RTL under
+``build/mut`` with ``.A1 (1'b1)`` in the mux, built by a copy of
+``scripts/run_bench.sh`` that starts at all ones. apb_reset then fails with 26
+errors and framing still passes::
+
+  [129894.450 ns] ERROR read 000 did not end within 16 wait states
+  [129901.961 ns] ERROR ID: read 00000000 from 000, expected 43504d03 (mask ffffffff)
+  FAIL apb_reset           0.1 s  BENCH FAIL 26 errors in run apb_reset

@@ -36,8 +36,8 @@ views:
 synth: views
 	$(ORFS) clean_synth
 	$(ORFS) synth
-	grep "Chip area for top module" $(REPORTS)/synth_stat.txt
-	awk '/=== design hierarchy ===/ { found = 1 } found && / cells$$/ { print; exit }' $(REPORTS)/synth_stat.txt
+	grep -m1 "Chip area for module '\\\\$(DESIGN_NAME)'" $(REPORTS)/synth_stat.txt
+	grep -m1 " cells$$" $(REPORTS)/synth_stat.txt
 
 floorplan: views
 	$(ORFS) do-floorplan

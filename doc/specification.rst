@@ -199,6 +199,24 @@ the last window holds the remainder and may be short. For window ``j``:
   result, or from ``beta = 0`` when ``j`` is the last window of the burst,
   and forms the LLRs.
 
+Memories
+~~~~~~~~
+
+=====================  =======================  =============================  ============================================
+memory                 macro                    address                        word
+=====================  =======================  =============================  ============================================
+history RAM            1 kbyte, 256 x 32        ``16 (k mod 16) + w``          ``{zQ, zI}`` of symbol k, waveform w
+metric banks 0 to 3    2 kbyte, 512 x 32        ``16 p + s'``                  ``lambda(x, s')`` in byte x, x = 0 to 3
+forward-metric RAMs    1 kbyte, 256 x 32        ``8 p + i``                    ``alpha[k](2i)`` in [15:0], ``alpha[k](2i+1)``
+                                                                               in [31:16], each sign-extended
+=====================  =======================  =============================  ============================================
+
+Here ``p`` is the symbol's place in its window and ``k`` a free-running symbol
+count. The history RAM is written on port 0 and read on port 1. The other
+RAMs use port 0 alone, with port 1 tied inactive. Every read lands after the
+falling edge and is taken by a register on the next rising edge, so data is
+used two cycles after its address.
+
 Burst framing
 -------------
 
@@ -329,4 +347,89 @@ never wait for a bank.
 Physical plan
 -------------
 
-[derived from the first synthesis]
+Size
+~~~~
+
+The first synthesis, with the flow's delay-oriented mapping, gave these
+counts:
+
+======  ===============  =========  ==========================
+LANES   netlist          cells      standard-cell area (mm2)
+======  ===============  =========  ==========================
+3       kept hierarchy   129,328    0.765
+4       kept hierarchy   138,371    0.811
+5       kept hierarchy   161,382    0.919
+3       flat             106,275    0.672
+======  ===============  =========  ==========================
+
+Three lanes come nearest the planned 37,000 cells, and the block is built
+with LANES = 3 from a flat netlist. The count is about 2.9 times the plan.
+The reference unit (three phasor rotators and 2,432 survivor flip-flops) and
+the branch-metric unit hold most of it, and the sky130hd mapping that meets
+the period builds their multipliers from nand2 and nand3 cells. The netlist
+has 10,869 flip-flops and 286 inserted clock gates.
+
+Outline
+~~~~~~~
+
+Utilization is standard-cell and macro area of the synthesized netlist over
+the core area. The flat netlist holds 0.672 mm2 of cells and 1.710 mm2 of
+macros, so 45% needs a core of 5.293 mm2. The die is 2871.32 um by
+1914.88 um, wide east to west, and the core is 2830.84 um by 1871.36 um (688
+rows), inset 20.24 um and 21.76 um. The width is two sites short of an exact
+3:2, so that the forward-metric RAMs, flush with the east core edge, keep
+their pins clear of the reserved tracks. Starting utilization is 44.97%.
+
+Macros
+~~~~~~
+
+Every macro is turned so that its met4 data pins stand on an east or west
+face. The reserved met4 tracks are every fourth met4 track, 3.68 um apart
+from x = 0.46 um, and each macro's x is chosen on the site grid so that both
+pin rows stay at least 0.45 um clear of them.
+
+===========================  ===========  ==================  ===============================================
+macro                        orientation  lower left (um)     placement
+===========================  ===========  ==================  ===============================================
+history RAM                  R270         418.14, 741.08      centre band, write face west, read face east
+metric bank 0                R90          984.40, 1210.02     north pair, pins east to the logic column
+metric bank 1                R270         1621.04, 1210.02    north pair, pins west to the logic column
+metric bank 2                R90          984.40, 21.76       south pair, pins east to the logic column
+metric bank 3                R270         1621.04, 21.76      south pair, pins west to the logic column
+forward-metric RAM 0         R270         2453.18, 1413.34    north-east, pins west to the final recursion
+forward-metric RAM 1         R270         2453.18, 21.76      south-east, pins west to the final recursion
+===========================  ===========  ==================  ===============================================
+
+The logic column between the banks of each pair is 220.1 um wide, and the
+centre band between the north and south banks is 505.2 um high. Each face
+with a used or tied pin has a routing channel kept free of cells by a hard
+placement blockage, 20 um on the met4 pin faces and 12 um on the met3 pin
+faces. Faces on the core edge use the margin to the die.
+
+Pins
+~~~~
+
+The sample port is on the west edge within 200 um of mid-height, and the LLR
+port on the east edge within 150 um of it. On the south edge the APB port
+and presetn lie west of the south banks, clk, pclk and rst_n in the column
+between them, and the test pins east of them.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, met4 straps of 1.6 um at a pitch of 29.44 um (eight
+reserved-track periods) midway between reserved tracks, and met5 strap pairs
+at a pitch of 102.76 um. One set of met5 pairs counts from the south core
+edge and one from the north edge, so that a pair lies on each turned SRAM's
+horizontal met4 ring. The met5 straps are the block's supply pins and are fed
+at both ends. Signals route on met1 to met4, and met5 carries only the
+straps.
+
+Rules
+~~~~~
+
+The build applies the manufacturability rules from the installed kit. Cells
+with five or more signal pins, scan flip-flops included, get one site of
+padding on each side. Every fourth met4 track is blocked across the block
+outside the SRAMs. Clock nets from the root to the last buffer level route on
+met3 and met4.

@@ -37,8 +37,8 @@ export SLOW_LIB_FILES = $(LIBS_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C
 export FAST_LIB_FILES = $(LIBS_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(call sram_libs,fast)
 
 # floorplan
-export DIE_AREA ?= 0 0 2872.24 1914.88
-export CORE_AREA ?= 20.24 21.76 2852.00 1893.12
+export DIE_AREA ?= 0 0 2871.32 1914.88
+export CORE_AREA ?= 20.24 21.76 2851.08 1893.12
 export MACRO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/scripts/macros.tcl
 export MACRO_CHANNEL = 20 12
 export MACRO_PLACE_HALO = $(MACRO_CHANNEL)

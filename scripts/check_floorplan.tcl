@@ -27,11 +27,14 @@ if {$core_width <= $core_height} { fail "core is not wide east to west" }
 
 # starting utilization
 set stat [open $::env(REPORTS)/synth_stat.txt]
-regexp {Chip area for top module '[^']*': ([0-9.]+)} [read $stat] -> synth_area
+if {[regexp {Chip area for (?:top )?module '[^']*': ([0-9.]+)} [read $stat] -> synth_area]} {
+  set utilization [expr {$synth_area / ($core_width * $core_height)}]
+  puts [format "starting utilization %.2f%% of a %.0f x %.0f um core" [expr {100 * $utilization}] $core_width $core_height]
+  if {abs($utilization - 0.45) > 0.01} { fail "starting utilization [format %.3f $utilization] is not 0.45" }
+} else {
+  fail "no synthesized area in $::env(REPORTS)/synth_stat.txt"
+}
 close $stat
-set utilization [expr {$synth_area / ($core_width * $core_height)}]
-puts [format "starting utilization %.2f%% of a %.0f x %.0f um core" [expr {100 * $utilization}] $core_width $core_height]
-if {abs($utilization - 0.45) > 0.01} { fail "starting utilization [format %.3f $utilization] is not 0.45" }
 
 # macros by name
 proc macro {pattern} {

@@ -28,7 +28,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/cpm_detector.toml
 
 .PHONY: views synth floorplan place ci-flow place-report check-floorplan ci-checks \
-  ci model-check bench lanes signoff-function signoff-early
+  ci model-check bench lanes signoff-function signoff-early fourstate
 
 views:
 	flow/make_views.sh $(VIEWS_DIR)
@@ -79,6 +79,9 @@ lanes:
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+
+fourstate:
+	bash scripts/fourstate.sh $(RESULTS)/1_2_yosys.v
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(THREADS)

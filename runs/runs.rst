@@ -15,3 +15,14 @@ r03    see README  flat, 45% die 2871.32 x 1914.88 um        placement    +0.521
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``.
+
+Own checks
+----------
+
+The four-state simulation (``scripts/fourstate.sh``, Icarus with the kit's
+cell models) runs the synthesized netlist of r03 from an unknown power-up
+state, SRAM contents included, through a 40-symbol burst on the reset
+settings. No control output was unknown after reset and all 40 LLR transfers
+were known (56 s). With the reset pin of the core's CONFIG_LOADED register
+tied off in a scratch copy of the netlist, sample_tready stays unknown and
+the script fails.

@@ -26,6 +26,7 @@ step function make --no-print-directory signoff-function THREADS=$threads
 step lanes make --no-print-directory lanes
 step flow make --no-print-directory ci-flow THREADS=$threads
 step early make --no-print-directory signoff-early THREADS=$threads
+step fourstate make --no-print-directory fourstate
 
 echo "failed: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -17,7 +17,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The test clock mux passes pclk to the APB registers here. OpenSTA does not
 # drop the clk input from the case value on the select, so that arc is cut to
 # keep the APB registers on pclk alone.
-set_disable_timing -from A1 -to X [get_cells u_apb_clock_mux/u_cell]
+set_disable_timing -from A1 -to X [get_cells {u_apb_clock_mux.u_cell}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -35,3 +35,11 @@ The rotator paths that led in r01 now have more than 1.3 ns. Slack at this
 stage is an estimate, with placement parasitics and ideal clocks.
 
 Not run: clock tree, routing and the full sign-off.
+
+The first CI run on this netlist failed its flow checks: the SDC's cut of the
+test clock mux's clk arc named ``u_apb_clock_mux/u_cell``, which the flat
+netlist calls ``u_apb_clock_mux.u_cell``. With the cut missing, 139 APB
+registers had two clocks and the early sign-off reported the name as not
+found. The SDC now uses the flat name, and both pass. The r03 slack above was
+read with the cut missing; its worst paths are on clk alone and do not
+change.

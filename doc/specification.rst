@@ -22,14 +22,14 @@ Symbols are quaternary. A symbol index ``c`` in 0 to 3 stands for the symbol
 value ``a = 2c - 3`` (-3, -1, +1, +3). The two bits of a symbol are Gray
 mapped:
 
-====  =====  ========  ========
-c     a      first bit second bit
-====  =====  ========  ========
-0     -3     0         0
-1     -1     0         1
-2     +1     1         1
-3     +3     1         0
-====  =====  ========  ========
+====  =====  =========  ==========
+c     a      first bit  second bit
+====  =====  =========  ==========
+0     -3     0          0
+1     -1     0          1
+2     +1     1          1
+3     +3     1          0
+====  =====  =========  ==========
 
 The modulation index of symbol ``k`` of a burst is ``m_k / 16``, where ``m_k``
 is H0 for even ``k`` and H1 for odd ``k`` (4 and 5 by default). Symbol -1,

@@ -11,7 +11,7 @@ recipe                                          cells     area (mm2)  WNS (ns)
 flow mapping, flat                              101,331   0.727       -0.57
 ABC default script, no clock period             65,512    0.665       -29.1
 Booth multipliers, ABC default script           60,839    0.636       -35.5
-flow mapping, Booth and full-adder cells       75,116    0.715       -3.18
+flow mapping, Booth and full-adder cells        75,116    0.715       -3.18
 ==============================================  ========  ==========  ========
 
 The unplaced -0.57 ns was a 437-fanout register that placement buffers, and

@@ -28,7 +28,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/cpm_detector.toml
 
 .PHONY: views synth floorplan place ci-flow place-report check-floorplan ci-checks \
-  ci model-check bench lanes signoff-function signoff-early fourstate
+  ci model-check bench lanes signoff-function signoff-early cts route gds clock-report check-routed fourstate
 
 views:
 	flow/make_views.sh $(VIEWS_DIR)
@@ -46,6 +46,26 @@ place: views
 	$(ORFS) do-place
 	$(MAKE) place-report
 	$(MAKE) check-floorplan ODB=$(RESULTS)/3_place.odb LEGALIZED=1
+
+cts: views
+	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(MAKE) clock-report ODB=$(RESULTS)/4_cts.odb SDC=$(RESULTS)/4_cts.sdc
+
+route: views
+	$(ORFS) do-route
+	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$(RESULTS)/5_route.def $(OPENROAD) $(FLOW_HOME)/scripts/write_def.tcl
+	$(MAKE) check-routed DEF=$(RESULTS)/5_route.def
+
+gds: views
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+clock-report:
+	ODB=$(ODB) SDC=$(SDC) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+
+check-routed:
+	DEF=$(DEF) $(OPENROAD) scripts/check_routed.tcl 2>&1 | tee $(LOGS)/check_routed.log
 
 ci-flow: synth
 	$(ORFS) do-floorplan
@@ -82,6 +102,9 @@ signoff-function:
 
 fourstate:
 	bash scripts/fourstate.sh $(RESULTS)/1_2_yosys.v
+
+idle-power:
+	bash scripts/idle_power.sh $(RESULTS)/3_place.odb
 
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(THREADS)

@@ -26,3 +26,22 @@ settings. No control output was unknown after reset and all 40 LLR transfers
 were known (56 s). With the reset pin of the core's CONFIG_LOADED register
 tied off in a scratch copy of the netlist, sample_tready stays unknown and
 the script fails.
+
+The idle-power check (``scripts/idle_power.sh``) replays the bench's
+workload, recorded at the RTL's ports, into the placed netlist of r03 with
+scan chains stitched, one SAIF file for each window, and has OpenROAD report
+standard-cell power at tt_025C_1v80 with placement parasitics. The replay's
+outputs matched the recording at every clock.
+
+============  ======================  ==========  ==================
+window        time (ns)               power (mW)  pins annotated
+============  ======================  ==========  ==================
+full load     658.6 to 133,899.7      41.583      369,551 of 369,551
+idle          156,476.2 to 176,476.2  0.904       369,551 of 369,551
+============  ======================  ==========  ==================
+
+Idle power is 2.2% of full load against the limit of 15%. The figure has no
+clock tree yet, so it is optimistic, and it must be read again on the routed
+netlist. The SRAM macros, which the target leaves out, drew 13.4 mW at full
+load and 11.5 mW in idle. With the idle window replaced by a second
+full-load window the ratio is 87.2% and the script fails.

@@ -57,6 +57,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_HOME)/flow/scripts/pins.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/scripts/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_HOME)/flow/scripts/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_HOME)/flow/scripts/scan_chains.tcl
+export PRE_RESIZE_TCL = $(PROJECT_HOME)/flow/scripts/scan_enable.tcl
 export PLACE_DENSITY = 0.45
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
@@ -67,7 +69,22 @@ export GPL_TIMING_DRIVEN = 1
 # legalizer runs
 export ENABLE_DPO = 0
 
-# clock tree and routing
-export PRE_CTS_TCL = $(PROJECT_HOME)/flow/scripts/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/scripts/padding.tcl
+# clock tree
+# The stock repair after the tree runs on the SDC as read before the tree,
+# with port budgets taken from ideal clocks, so the repair runs in the hook
+# instead, after the SDC has been read again.
+export PRE_CTS_TCL = $(PROJECT_HOME)/flow/scripts/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_HOME)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/scripts/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/scripts/antenna.tcl
+export SKIP_ANTENNA_REPAIR = 1
+# The gcell row across the history RAM's north face holds 0.44 um of free
+# space above the macro (its top edge lies 6.46 um above a multiple of the
+# 6.9 um gcell), so each net into a pin on that face counts one unit of
+# overflow there. The router is let through with that residue, which the
+# detailed router resolves at the pins.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -39,3 +39,10 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# scan chains are stitched in the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flip-flop by a scan flip-flop and stitches eight chains from scan_in to scan_out; scan_en is 0 in functional operation"

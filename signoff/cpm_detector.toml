@@ -46,3 +46,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flip-flop by a scan flip-flop and stitches eight chains from scan_in to scan_out; scan_en is 0 in functional operation"
+
+# scan ports in functional mode, where the chip holds scan_in and leaves scan_out unread
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 6.5]
+output_ns = [0.0, 6.5]

@@ -11,10 +11,13 @@ run    commit      netlist and change                       stage        WNS (ns
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 r01    166e459     kept hierarchy, 129,328 cells, LANES 3   placement    +0.657      0        +0.105     not run   not run     0.934 (48.1% util)
 r02    166e459     flat, 106,275 cells, same die            placement    +0.76       0        not read   not run   not run     0.853 (47%)
-r03    see README  flat, 45% die 2871.32 x 1914.88 um        placement    +0.521      0        +0.125     not run   not run     0.850 (48.3%)
+r03    9f57a86     flat, 45% die 2871.32 x 1914.88 um        placement    +0.521      0        +0.125     not run   not run     0.850 (48.3%)
+r04    88b0cca     r03 placed database, route alone         global rt.   not read    -        -          8         not run     -
+r05    88b0cca     scan chains, clock tree, repair          clock tree   -0.001      -0.001   +0.040     8         not run     not read
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
-Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``.
+Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
+``r04_global_route.rst``, ``r05_clock_tree.rst``.
 
 Own checks
 ----------

@@ -19,37 +19,46 @@ seven SRAM macros in grey.
 ## Status
 
 The block is not signed off. The RTL, the reference model, the testbench and
-the flow through detailed placement are complete at full size. Scan
-stitching, the clock tree, routing, GDS and the full sign-off run are open.
+the flow through placement are complete at full size, and the scan chains,
+the clock tree and global routing have run once. The clock tree misses its
+skew and insertion-delay limits, global routing needs a floorplan fix at the
+history RAM, and detailed routing, GDS and the full sign-off are open.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | WNS +0.76 ns after placement (estimate, no tree, no extraction) | r03, commit below |
-| cycles per symbol, source always valid | at most 32 cycles per symbol | 32.000 | bench run workload |
+| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | +0.521 ns after placement; -0.001 ns after the clock tree (estimates, no extraction) | r03, r05 |
+| hold at ff_n40C_1v95 | 0.05 ns uncertainty | +0.040 ns after the clock tree (estimate) | r05 |
+| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload |
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
 | starting utilization | 45% | 44.97% | flow/config.mk, r03 |
-| size | about 37,000 cells | 106,275 cells at LANES = 3 | synthesis, r03 |
-| clock skew and insertion delay | 0.6 ns and 3.5 ns | not built yet | |
-| idle standard-cell power | at most 15% of full load | not measured yet | |
+| size | about 37,000 cells | 106,275 cells at LANES = 3 | synthesis, r02 |
+| clock skew | at most 0.6 ns | 2.62 ns at ss, 1.14 ns at ff | r05, `scripts/clock_report.tcl` |
+| clock insertion delay | at most 3.5 ns | 8.82 ns at ss, 3.52 ns at ff | r05, `scripts/clock_report.tcl` |
+| idle standard-cell power | at most 15% of full load | 2.2% (41.6 mW full load, 0.90 mW idle), before the clock tree | `scripts/idle_power.sh` on r03 |
 | static IR drop | 3% per rail | not measured yet | |
-| hold at ff_n40C_1v95 | 0.05 ns uncertainty | not measured after a clock tree | |
-| scan | eight balanced chains | flip-flops replaced by scan flip-flops, chains not stitched | |
+| scan | eight balanced chains | eight chains stitched after global placement; shift simulation not built | r05 |
+| global route | no overflow | 8 units at the history RAM's north face | r04 |
 
-Figures come from commit `COMMIT` and the runs listed in `runs/runs.rst`.
+Figures come from commit `COMMIT` and the runs in `runs/runs.rst`. They are
+estimates from placement parasitics and ideal or unextracted clocks, and the
+SRAMs have typical-only timing views.
 
 Closed: the specification with its floorplan and clocking
 (`doc/specification.rst`), the interface (`doc/interface.rst`), the review
-table (`doc/design_review.rst`), the bit-true model (`model/`), the RTL
-(`rtl/`, LANES = 3), the testbench (`tb/`, eleven runs, all passing), the
-mode constraints (`constraints/`), synthesis, floorplan, power grid and
-placement (`flow/`). The sign-off groups lock, design, bench, coverage and
-mutants pass.
+table (`doc/design_review.rst`), the verification notes
+(`doc/verification.rst`), the bit-true model (`model/`), the RTL (`rtl/`,
+LANES = 3), the testbench (`tb/`, eleven runs, all passing), the mode
+constraints (`constraints/`), synthesis, floorplan, power grid, placement and
+scan stitching (`flow/`). The sign-off groups lock, design, bench, coverage
+(99.2% of lines, 99.0% of branches) and mutants pass, and the early sign-off
+passes on the placed database. The four-state simulation and the idle-power
+check pass.
 
-Open: the size is 2.9 times the planned 37,000 cells; scan chains, clock
-tree, routing, GDS and the hand-off views; the full sign-off run; the
-project's own routed-DEF check, scan shift simulation, four-state simulation
-and idle-power check.
+Open: the size is 2.9 times the planned 37,000 cells; clock skew and
+insertion delay; the global-route residue at the history RAM; detailed
+routing, GDS and the hand-off views; the full sign-off run; the routed-DEF
+check and the scan shift simulation on a routed netlist; IR drop.
 
 ## Tools
 
@@ -67,5 +76,7 @@ sign-off command. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make bench` | the eleven bench runs in Verilator |
 | `make synth`, `make floorplan`, `make place` | the flow, each stage from the saved database of the one before, in `build/flow` |
 | `make check-floorplan ODB=...` | the floorplan and scan-target check on a database |
+| `make fourstate` | the four-state simulation of the synthesized netlist |
+| `make idle-power` | idle against full-load standard-cell power on the placed netlist |
 
 `build/` is a working folder and is never committed.

@@ -23,10 +23,13 @@ there. Overall usage is 29.5%, so the block is otherwise easy to route.
 A try with the history RAM one met5 strap pitch lower (y = 638.32 um, top
 edge 0.30 um above a gcell boundary) made it worse, 180 units of overflow:
 the pins, which reach about a micron into the macro, then sit in the row
-below the boundary, which the macro fills. The fix is to put the top edge
-about 0.8 um above a gcell boundary, so that the pin centres fall in the row
-above, while keeping a met5 strap pair on the macro's ring. That needs the
-history RAM's strap pair set apart from the block's met5 pitch, and it is
+below the boundary, which the macro fills. Two pitches lower (y = 535.56 um, top
+edge 1.04 um above a boundary) was placed without the scan hooks to save
+time, and its route gave 6,392 units spread over the north bank pair's logic
+column, so that placement is not comparable and the try decides nothing. The
+fix is to put the top edge about 0.8 to 1 um above a gcell boundary, so that
+the pin centres fall in the row above, while keeping a met5 strap pair on the
+macro's ring, and to judge it on a placement made by the full flow. It is
 open.
 
 The flow's global route now carries -allow_congestion, so that the residue

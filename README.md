@@ -40,7 +40,7 @@ history RAM, and detailed routing, GDS and the full sign-off are open.
 | scan | eight balanced chains | eight chains stitched after global placement; shift simulation not built | r05 |
 | global route | no overflow | 8 units at the history RAM's north face | r04 |
 
-Flow figures come from the runs in `runs/runs.rst`, each with its commit. The bench and mutant figures are from CI on commit `3dfbde0`, coverage from a sign-off run on commit `8c69237`, and idle power from `scripts/idle_power.sh` on r03. They are
+Flow figures come from the runs in `runs/runs.rst`, each with its commit. The bench and mutant figures are from CI on commits `3dfbde0` and `7d6ae94` (all six steps passed), coverage from a sign-off run on commit `8c69237`, and idle power from `scripts/idle_power.sh` on r03. They are
 estimates from placement parasitics and ideal or unextracted clocks, and the
 SRAMs have typical-only timing views.
 

@@ -28,7 +28,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/cpm_detector.toml
 
 .PHONY: views synth floorplan place ci-flow place-report check-floorplan ci-checks \
-  ci model-check bench lanes signoff-function signoff-early cts route gds clock-report check-routed fourstate
+  ci model-check bench lanes signoff-function signoff-early cts route gds clock-report check-routed fourstate signoff
 
 views:
 	flow/make_views.sh $(VIEWS_DIR)
@@ -62,7 +62,7 @@ gds: views
 	$(ORFS) do-gds
 
 clock-report:
-	ODB=$(ODB) SDC=$(SDC) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+	ODB=$(ODB) SDC=$(SDC) $(if $(SPEF),SPEF=$(SPEF)) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
 check-routed:
 	DEF=$(DEF) $(OPENROAD) scripts/check_routed.tcl 2>&1 | tee $(LOGS)/check_routed.log
@@ -103,6 +103,9 @@ signoff-function:
 fourstate:
 	bash scripts/fourstate.sh $(RESULTS)/1_2_yosys.v
 
+scan-shift:
+	bash scripts/scan_shift.sh $(RESULTS)/6_final.v
+
 idle-power:
 	bash scripts/idle_power.sh $(RESULTS)/3_place.odb
 
@@ -111,3 +114,7 @@ signoff-early:
 
 ci:
 	bash scripts/ci.sh
+
+# every stage from synthesis, the whole sign-off and the own checks
+signoff:
+	bash scripts/signoff.sh

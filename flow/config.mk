@@ -82,9 +82,8 @@ export HOLD_SLACK_MARGIN = 0.15
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/scripts/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_HOME)/flow/scripts/antenna.tcl
 export SKIP_ANTENNA_REPAIR = 1
-# The gcell row across the history RAM's north face holds 0.44 um of free
-# space above the macro (its top edge lies 6.46 um above a multiple of the
-# 6.9 um gcell), so each net into a pin on that face counts one unit of
-# overflow there. The router is let through with that residue, which the
-# detailed router resolves at the pins.
+# A residue of a few units at the mouth of the south logic column, where the
+# nets of the south pins and banks enter the band, survives 30 extra
+# iterations. The router is let through with it, and the overflow is read
+# from its report before detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

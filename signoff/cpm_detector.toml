@@ -1,17 +1,22 @@
-include = "signoff/cpm_detector.limits.toml"
+include = ["signoff/cpm_detector.limits.toml", "signoff/cpm_detector.sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/cpm_detector/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/cpm_detector/base/6_final.odb"
-gds = "build/flow/results/sky130hd/cpm_detector/base/6_final.gds"
+synth = "build/flow/results/sky130hd/cpm_detector/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/cpm_detector/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/cpm_detector/$variant/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
@@ -47,9 +52,78 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flip-flop by a scan flip-flop and stitches eight chains from scan_in to scan_out; scan_en is 0 in functional operation"
 
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
+reason = "the macro's Liberty allows 0.04 ns of input slew on these pins, which no standard cell of the kit gives at the slow corner; the SDC's 1.0 ns limit applies"
+
 # scan ports in functional mode, where the chip holds scan_in and leaves scan_out unread
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 6.5]
 output_ns = [0.0, 6.5]
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_release.first_stage", "u_core_reset_sync.u_release.q"]
+modes = ["func"]
+reason = "rst_n clears u_core_reset_sync asynchronously, and its two stages release the core reset on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_release.first_stage", "u_apb_reset_sync.u_release.q"]
+modes = ["func"]
+reason = "presetn clears u_apb_reset_sync asynchronously, and its two stages release the apb reset on pclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with test_mode at 1 both reset synchronizers are bypassed and the ports drive the reset pins and clock gate enables directly, which the tester changes only with clk stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_settings_crossing.request", "u_settings_crossing.u_request_sync.q", "u_status_crossing.request", "u_status_crossing.u_request_sync.q"]
+reason = "the four-phase request goes through u_request_sync into the destination and comes back as the acknowledge through u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_registers.status_request"]
+to = ["u_core_config.u_request_sync.first_stage"]
+reason = "status_request is a level, set by the apb reset and cleared when a status word is taken, that u_core_config.u_request_sync brings to clk to ask for a status transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_config.config_loaded"]
+to = ["u_apb_registers.u_loaded_sync.first_stage"]
+reason = "config_loaded is a level, set when the core takes a settings word and cleared only by the core reset, that u_apb_registers.u_loaded_sync brings to pclk for STATUS and settings_send"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_settings_crossing.dst_data"]
+to = ["u_core_config.pending_cfg"]
+reason = "the held settings word is loaded into pending_cfg only on settings_take, the rising edge out of u_settings_crossing.u_request_sync, and held cannot change until the handshake is back at idle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.dst_data"]
+to = ["u_apb_registers.burst_count", "u_apb_registers.core_busy", "u_apb_registers.framing_err", "u_apb_registers.length_err", "u_apb_registers.overrun"]
+reason = "the held status word is taken into the apb registers only on status_take, the rising edge out of u_status_crossing.u_request_sync, and held cannot change until the handshake is back at idle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_reset_sync.u_release.q", "u_core_reset_sync.u_release.q"]
+to = ["u_status_crossing.request", "u_settings_crossing.request"]
+modes = ["func"]
+reason = "each request is cleared by link_rst_n = src_rst_n | dst_rst_n, which the destination side can release only while the source reset still holds loaded and request at 0, so the input equals the reset value at that release"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb_registers.apb_rdata[7]"]
+to = ["scan_out[2]"]
+modes = ["func"]
+reason = "chain 2 ends on this pclk register, and scan_out is unread by the chip in functional operation"

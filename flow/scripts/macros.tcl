@@ -95,10 +95,24 @@ set strap_pitch $::env(PDN_MET5_PITCH)
 
 # history RAM
 # Stands in the band west of centre, write face west to the correlator and read
-# face east to the reference unit.
+# face east to the reference unit. Of the heights where a strap pair lands on
+# its ring, the one nearest the middle with the north face 0.6 to 1.2 um above
+# a gcell boundary is taken. The global router's gcells are 6.9 um from the die
+# origin, and a face that fills most of a gcell row leaves no capacity for the
+# nets into its pins.
 lassign [macro_size $history] width height
 set x [track_x [expr {$core_llx + 0.14 * $core_width}] $width]
-set y [expr {$core_lly + round(($core_ury - $core_lly - $height) / 2 / $strap_pitch) * $strap_pitch}]
+set gcell 6.9
+set middle [expr {($core_lly + $core_ury - $height) / 2}]
+set y ""
+for {set pair 0} {$pair * $strap_pitch < $core_ury - $core_lly} {incr pair} {
+  foreach candidate [list [expr {$core_lly + $pair * $strap_pitch}] [expr {$core_ury - $pair * $strap_pitch - $height}]] {
+    set above [expr {fmod($candidate + $height, $gcell)}]
+    if {$above < 0.6 || $above > 1.2} continue
+    if {$y eq "" || abs($candidate - $middle) < abs($y - $middle)} { set y $candidate }
+  }
+}
+if {$y eq ""} { utl::error FLW 904 "no height for [$history getName] with its north face clear of the gcell rows" }
 place $history $x $y R270
 
 # metric banks

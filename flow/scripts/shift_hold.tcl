@@ -17,7 +17,19 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_HOME)/flow/scripts/padding.tcl
 report_worst_slack -min -digits 3
+set before {}
+foreach inst [[ord::get_db_block] getInsts] { dict set before [$inst getName] 1 }
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# The setup repair after global routing sees only the functional mode, and
+# can take these buffers out again, so they are kept from it.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  incr kept
+}
+utl::info FLW 960 "$kept shift-mode hold buffers set dont_touch"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

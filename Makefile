@@ -98,7 +98,7 @@ lanes:
 	bash scripts/run_bench.sh -l 8
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 fourstate:
 	bash scripts/fourstate.sh $(RESULTS)/1_2_yosys.v

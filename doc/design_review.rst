@@ -5,7 +5,7 @@ The plan was reviewed for faults in ordinary operation, at limits, under
 errors and across mode changes, and against its budgets. Each row gives the
 failing case, its severity, the fix taken and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan before any design work.
-Rows S1 and S2 come from a second review of the plan. Rows D1 to D5 are
+Rows S1 and S2 come from a second review of the plan. Rows D1 to D8 are
 faults found in the design since.
 
 Plan review
@@ -156,3 +156,18 @@ Faults found since
      - The first APB access after presetn is released waits one or two cycles for the reset synchronizer.
      - The interface specification states the one or two wait states.
      - Bench run apb_reset.
+   * - D6
+     - serious
+     - The turned macros put their met4 data pins on east and west faces as 0.38 um stubs running across met4's vertical direction. The detailed router reaches every one of them by a planar met4 jog (2,655 access points, none by via), and the jogs leave notches at the macro edge and sit within spacing of the macro's own met4 obstruction. On the r05 database about 550 met4 markers remained after 35 passes, every one at an SRAM pin face.
+     - Open. The pins must be reached without a wrong-way jog, for example with pin rows whose y lies on the router's grid or with an access that the kit's rules allow inside the pin.
+     - Run r08. signoff routing and drc (runs r08, r09).
+   * - D7
+     - moderate
+     - The request flop of each handshake crossing is reset by the OR of both domain resets (kept so that one reset alone never tears a load). If one domain enters reset while the other leaves it, that reset can be a short pulse on a flop of the other clock, which may leave the settings crossing's held word half loaded.
+     - Open. A release through a synchronizer on the source clock removes the release hazard but not the short pulse on assertion. Both resets are normally asserted together or well apart.
+     - crossings lists the path with its reason (not verified by the check). No bench run has the two resets overlap.
+   * - D8
+     - minor
+     - Scan chain 2 ends on a pclk register (apb_rdata[7]), while the functional constraints time scan_out against clk.
+     - None needed: scan_out is unread in functional operation and the crossing is listed. A chain order that ends on a clk register would remove the entry.
+     - crossings.

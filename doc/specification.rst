@@ -391,7 +391,7 @@ pin rows stay at least 0.45 um clear of them.
 ===========================  ===========  ==================  ===============================================
 macro                        orientation  lower left (um)     placement
 ===========================  ===========  ==================  ===============================================
-history RAM                  R270         418.14, 741.08      centre band, write face west, read face east
+history RAM                  R270         418.14, 694.02      centre band, write face west, read face east
 metric bank 0                R90          984.40, 1210.02     north pair, pins east to the logic column
 metric bank 1                R270         1621.04, 1210.02    north pair, pins west to the logic column
 metric bank 2                R90          984.40, 21.76       south pair, pins east to the logic column
@@ -399,6 +399,12 @@ metric bank 3                R270         1621.04, 21.76      south pair, pins w
 forward-metric RAM 0         R270         2453.18, 1413.34    north-east, pins west to the final recursion
 forward-metric RAM 1         R270         2453.18, 21.76      south-east, pins west to the final recursion
 ===========================  ===========  ==================  ===============================================
+
+The history RAM stands where a north-counted met5 pair lies on its upper
+ring, with its north face 0.80 um above a boundary of the global router's
+6.9 um gcells. A face that fills most of a gcell row leaves that row no
+capacity for the nets into its pins, and at 741.08 um (6.46 um into the row)
+each of those nets counted one unit of overflow.
 
 The logic column between the banks of each pair is 220.1 um wide, and the
 centre band between the north and south banks is 505.2 um high. Each face
@@ -433,3 +439,37 @@ with five or more signal pins, scan flip-flops included, get one site of
 padding on each side. Every fourth met4 track is blocked across the block
 outside the SRAMs. Clock nets from the root to the last buffer level route on
 met3 and met4.
+
+Clocking
+~~~~~~~~
+
+==========  ==========  =========================================================
+clock       period      sinks
+==========  ==========  =========================================================
+clk         13.021 ns   every register outside the APB block, the seven SRAMs
+pclk        20.0 ns     the APB registers and the pclk side of both crossings
+clk, shift  40.0 ns     every register, the APB block through the test clock mux
+==========  ==========  =========================================================
+
+The core clock passes two levels of gating. Five unit gates, enabled by the
+burst sequencer, stop the front end, the forward, warm-up and final
+recursions and the LLR buffer. Synthesis adds fine gates on register groups
+of at least eight flip-flops with a common enable. Every gate is an sdlclkp
+whose test enable is scan_en.
+
+The tree is built by the flow's clock tree builder from the clk port, with
+its own subtree below each gate, and the rules keep its nets on met3 and met4.
+After the tree is built a clkbuf_16 beside the clk pin takes the wire to the
+root buffer from the port, and each SRAM clock pin is driven by a clkbuf_8 of
+its own outside the macro's channel. That buffer hangs on the ungated net of
+its clock whose arrival comes closest to the mean arrival at the registers
+that capture the SRAM's read data. The clk input of the test clock mux joins
+the clk net whose arrival lines the APB registers up with the core registers
+in shift mode.
+
+The limits are 0.6 ns of skew and 3.5 ns of insertion delay over every sink,
+SRAM clock pins included, at ss_100C_1v60. Neither is met (runs r05 and r07).
+Each gate adds about 0.5 ns and each buffer level 0.3 to 0.5 ns at that
+corner, and the tree builder balances gated and ungated branches with chains
+of delay buffers, so the shallowest registers sit near 5.7 ns and the deepest
+near 9 ns.

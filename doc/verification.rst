@@ -187,3 +187,40 @@ errors and framing still passes::
   [129894.450 ns] ERROR read 000 did not end within 16 wait states
   [129901.961 ns] ERROR ID: read 00000000 from 000, expected 43504d03 (mask ffffffff)
   FAIL apb_reset           0.1 s  BENCH FAIL 26 errors in run apb_reset
+
+Gate-level checks
+-----------------
+
+Two simulations of the layout's netlist run in Icarus with the kit's
+functional cell models and the SRAM models. The models give flip-flops and
+latches a 1 ns clock-to-Q (``UNIT_DELAY=#1``) and every other cell none, so
+that a flop on a short branch of the zero-delay clock tree never updates
+before the next flop of its chain has sampled. With ``#0`` the chains of the
+clock-tree netlist came out 537 flops short.
+
+``scripts/fourstate.sh NETLIST`` starts the netlist from an unknown state,
+SRAM contents included, resets it and sends a 40-symbol burst on the reset
+settings. It fails if sample_tready or llr_tvalid is unknown once reset has
+acted, or if any LLR transfer carries an unknown bit.
+
+``scripts/scan_shift.sh NETLIST`` counts the scan flops twice, by cell and by
+SCD pin, and holds test_mode, scan_en, rst_n and presetn high with clk at
+25 MHz and pclk running. It shifts ones, a different 32-bit LFSR sequence per
+chain, zeros and ones again through all eight chains at once (5,440 cycles)
+and looks for the lag at which each scan_out repeats its scan_in. It passes
+only if every chain repeats its input exactly at a single lag of 1,337 or
+1,338 flops, the lags add up to the flop count and differ by at most one, and
+no scan_out bit is unknown or stuck once the chains are full.
+
+===========================  ===========================================  ==========
+netlist                      result                                       run time
+===========================  ===========================================  ==========
+clock-tree database of r05   8 chains, lags 1,338 x 3 and 1,337 x 5,      366 s
+                             10,699 flops, pass
+same, one clock gate's SCE   chains 5 to 7 give no lag, lags add up to     314 s
+tied to 0                    6,691, fail
+===========================  ===========================================  ==========
+
+The fault run shows that a clock gate whose test enable is not scan_en (row
+R11 of the review) breaks its chains. The final netlist is run by ``make
+signoff``.

@@ -24,7 +24,7 @@ step() {
 }
 
 run_signoff() {
-  signoff run signoff/cpm_detector.toml --out build/signoff/cpm_detector -j "$threads" | tee build/signoff.log
+  signoff run signoff/cpm_detector.toml --record --out build/signoff/cpm_detector -j "$threads" | tee build/signoff.log
   local status=$?
   verdict=$(grep -E "^SIGNOFF " build/signoff.log | tail -1)
   return "$status"

@@ -145,7 +145,7 @@ reason = "each request is cleared by link_rst_n = src_rst_n | dst_rst_n, which t
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_registers.apb_rdata[7]"]
-to = ["scan_out[2]"]
+from = ["u_apb_registers.*"]
+to = ["scan_out"]
 modes = ["func"]
-reason = "chain 2 ends on this pclk register, and scan_out is unread by the chip in functional operation"
+reason = "a scan chain may end on an apb register, which placement decides, and scan_out is unread by the chip in functional operation"

@@ -87,3 +87,9 @@ export SKIP_ANTENNA_REPAIR = 1
 # iterations. The router is let through with it, and the overflow is read
 # from its report before detailed routing.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# detailed route
+# In r08 the violation count stood at 556 after pass 10 and at 554 after pass
+# 63, every marker at a turned SRAM's met4 pin (review row D6), so passes
+# beyond 20 only cost time.
+export DETAILED_ROUTE_END_ITERATION = 20

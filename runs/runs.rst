@@ -14,10 +14,14 @@ r02    166e459     flat, 106,275 cells, same die            placement    +0.76  
 r03    9f57a86     flat, 45% die 2871.32 x 1914.88 um        placement    +0.521      0        +0.125     not run   not run     0.850 (48.3%)
 r04    88b0cca     r03 placed database, route alone         global rt.   not read    -        -          8         not run     -
 r05    88b0cca     scan chains, clock tree, repair          clock tree   -0.001      -0.001   +0.040     8         not run     not read
+r06    22b1543     history RAM at y 694.02, route alone     global rt.   not read    -        -          5         not run     -
+r07    22b1543     port and SRAM clock buffers (r03 place)  clock tree   +0.005      0        -0.041     not run   not run     not read
+r08    88b0cca     r05 routed in detail, 64 passes          detail rt.   not read    -        -          8         554 (DRT)   not read
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
-``r04_global_route.rst``, ``r05_clock_tree.rst``.
+``r04_global_route.rst``, ``r05_clock_tree.rst``, ``r06_history_ram.rst``,
+``r07_clock_tree.rst``, ``r08_detailed_route.rst``.
 
 Own checks
 ----------

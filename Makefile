@@ -97,7 +97,7 @@ lanes:
 	bash scripts/run_bench.sh -l 3
 	bash scripts/run_bench.sh -l 8
 
-signoff-function:
+signoff-function: views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 fourstate:

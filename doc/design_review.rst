@@ -158,9 +158,9 @@ Faults found since
      - Bench run apb_reset.
    * - D6
      - serious
-     - The turned macros put their met4 data pins on east and west faces as 0.38 um stubs running across met4's vertical direction. The detailed router reaches every one of them by a planar met4 jog (2,655 access points, none by via), and the jogs leave notches at the macro edge and sit within spacing of the macro's own met4 obstruction. On the r05 database about 550 met4 markers remained after 35 passes, every one at an SRAM pin face.
+     - The turned macros put their met4 data pins on east and west faces as 0.38 um stubs running across met4's vertical direction. The detailed router reaches every one of them by a planar met4 jog (2,655 access points, none by via), and the jogs leave notches at the macro edge and sit within spacing of the macro's own met4 obstruction. On the r05 database about 550 met4 markers remained after 35 passes, every one at an SRAM pin face, and run r09 stopped at 559 after 20 passes.
      - Open. The pins must be reached without a wrong-way jog, for example with pin rows whose y lies on the router's grid or with an access that the kit's rules allow inside the pin.
-     - Run r08. signoff routing and drc (runs r08, r09).
+     - Runs r08 and r09. signoff routing and drc once a run has a routed database.
    * - D7
      - moderate
      - The request flop of each handshake crossing is reset by the OR of both domain resets (kept so that one reset alone never tears a load). If one domain enters reset while the other leaves it, that reset can be a short pulse on a flop of the other clock, which may leave the settings crossing's held word half loaded.

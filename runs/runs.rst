@@ -17,11 +17,12 @@ r05    88b0cca     scan chains, clock tree, repair          clock tree   -0.001 
 r06    22b1543     history RAM at y 694.02, route alone     global rt.   not read    -        -          5         not run     -
 r07    22b1543     port and SRAM clock buffers (r03 place)  clock tree   +0.005      0        -0.041     not run   not run     not read
 r08    88b0cca     r05 routed in detail, 64 passes          detail rt.   not read    -        -          8         554 (DRT)   not read
+r09    22b1543     make signoff on a clean clone            detail rt.   -0.0004     -0.0004  +0.145     276       559 (DRT)   not read (50.2%)
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r04_global_route.rst``, ``r05_clock_tree.rst``, ``r06_history_ram.rst``,
-``r07_clock_tree.rst``, ``r08_detailed_route.rst``.
+``r07_clock_tree.rst``, ``r08_detailed_route.rst``, ``r09_release.rst``.
 
 Own checks
 ----------

@@ -18,11 +18,12 @@ r06    22b1543     history RAM at y 694.02, route alone     global rt.   not rea
 r07    22b1543     port and SRAM clock buffers (r03 place)  clock tree   +0.005      0        -0.041     not run   not run     not read
 r08    88b0cca     r05 routed in detail, 64 passes          detail rt.   not read    -        -          8         554 (DRT)   not read
 r09    22b1543     make signoff on a clean clone            detail rt.   -0.0004     -0.0004  +0.145     276       559 (DRT)   not read (50.2%)
+r10    903609b     make signoff end to end, GDS             sign-off     -1.185      -5.376   -0.127     276       559 (DRT)   0.965 (50.5%)
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r04_global_route.rst``, ``r05_clock_tree.rst``, ``r06_history_ram.rst``,
-``r07_clock_tree.rst``, ``r08_detailed_route.rst``, ``r09_release.rst``.
+``r07_clock_tree.rst``, ``r08_detailed_route.rst``, ``r09_release.rst``, ``r10_release.rst``.
 
 Own checks
 ----------

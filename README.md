@@ -11,42 +11,42 @@ symbol in real time, and a sliding-window max-log BCJR back end runs a
 forward and two backward recursions over 32-symbol windows held in four SRAM
 banks. The configuration registers are on an APB port with its own clock.
 
-![placement](doc/placement.png)
+![layout](doc/layout.png)
 
-The picture shows the placed block (run r03): cell density in blue, the
-seven SRAM macros in grey.
+The picture shows the routed block of run r10 from its GDS, with the seven
+SRAM macros in red.
 
 ## Status
 
-The block is not signed off, and `make signoff` has not yet run end to end.
-Its first run (r09, commit `22b1543`) rebuilt every stage through global
-routing and reached detailed routing, where it was lost with the machine
-before it wrote a routed database. So no routed GDS exists yet, and the
-checks that need one (timing with extracted parasitics, routing, antennas,
-IR drop, DRC and LVS) have not run. The misses known so far stand in
-`signoff/pending`.
+The block is not signed off. `make signoff` ran end to end in run r10 on
+commit `903609b`, wrote the routed database and GDS, and gave SIGNOFF FAIL
+with 18 checks passed and 10 failed (rtl, grid, routing, antenna, ir, drc,
+lvs, slack, clocks, electrical). Of the own checks the scan shift and the
+four-state simulation pass on the final netlist. Every miss stands in
+`signoff/pending`, and `runs/r10_release.rst` gives the figures.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | +0.802 ns after placement, -0.0004 ns after global routing (estimates, no extraction) | r09 |
-| hold at ff_n40C_1v95 | 0.05 ns uncertainty | +0.145 ns after global routing (estimate) | r09 |
+| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | -1.185 ns, 9 of 21,978 endpoints, extracted | r10 sign-off |
+| hold at ff_n40C_1v95 | 0.05 ns uncertainty | func passes, shift -0.127 ns at scan_en into an SRAM data register | r10 sign-off |
 | cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, CI on `903609b` |
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
-| starting utilization | 45% | 44.97%, 50.2% after global routing | flow/config.mk, r09 |
+| starting utilization | 45% | 44.97%, 50.5% final | flow/config.mk, r10 |
 | size | about 37,000 cells | 106,275 cells at LANES = 3 | synthesis, r02 |
-| clock skew | at most 0.6 ns | 3.28 ns at ss, 1.29 ns at ff | r09, `scripts/clock_report.tcl` |
-| clock insertion delay | at most 3.5 ns | 8.97 ns at ss, 3.51 ns at ff | r09, `scripts/clock_report.tcl` |
+| clock skew | at most 0.6 ns | 3.28 ns at ss, 1.29 ns at ff | r10, `scripts/clock_report.tcl` |
+| clock insertion delay | at most 3.5 ns | 8.97 ns at ss, 3.51 ns at ff | r10, `scripts/clock_report.tcl` |
 | idle standard-cell power | at most 15% of full load | 6.1% (56.26 mW full load, 3.46 mW idle) with the clock tree, placement parasitics | `scripts/idle_power.sh` on the clock-tree database of r09 |
-| static IR drop | 3% per rail | not measured, no routed database | |
-| scan | eight balanced chains | 8 chains of 1,337 or 1,338 flops, shift simulation passes | `scripts/scan_shift.sh` on the clock-tree netlist of r05 |
-| global route | no overflow | 276 units at the mouth of the south logic column | r09 |
-| detailed route | no violation | 559 after 20 passes, all at SRAM met4 pin faces | r09 |
+| static IR drop | 3% per rail | fails, figure not yet read from the report | r10 sign-off |
+| scan | eight balanced chains | 8 chains of 1,337 or 1,338 flops, shift simulation passes on the final netlist | r10, `scripts/scan_shift.sh` |
+| global route | no overflow | 276 units at the mouth of the south logic column | r10 |
+| detailed route, DRC, LVS | none | 559 router markers, 701 DRC results (m4.1, m4.2) at SRAM pin faces, 1 short | r10 |
 
 Flow figures come from the runs in `runs/runs.rst`, each with its commit.
 They are estimates from placement or global-route parasitics, and the SRAMs
-have typical-only timing views. The bench and mutant figures are from CI on
-commit `903609b`.
+have typical-only timing views. Slack marked sign-off is from extracted
+parasitics with the SRAMs' typical views, so it is an estimate too. The
+bench and mutant figures are from CI on commit `903609b`.
 
 The design is flat, so the timing that `signoff` reports for `cpm_detector`
 is the flat timing of the block.
@@ -57,21 +57,22 @@ table (`doc/design_review.rst`), the verification notes
 (`doc/verification.rst`), the bit-true model (`model/`), the RTL (`rtl/`,
 LANES = 3), the testbench (`tb/`, eleven runs, all passing), the mode
 constraints (`constraints/`), and the flow scripts for every stage (`flow/`).
-The sign-off groups lock, design, bench, coverage and mutants pass in CI. On
-the clock-tree database of r05 the checks size, structure, equiv, gatesim,
-crossings, placement and macros passed when run alone with `--only`. The
-four-state simulation, the scan shift simulation and the idle-power check
-pass on the netlists named in the table.
+In r10 the sign-off checks design, bench, size, structure, coverage,
+placement, mutants, equiv, crossings, gatesim, parasitics, corners, macros,
+power, constrained, exceptions, sdc and goals passed on the routed design.
 
 Open, by class:
-- timing: clock skew and insertion delay, whose causes are read in runs r05
-  and r07, and setup and hold with extracted parasitics;
-- layout: the global-route overflow at the south column mouth, and the
-  detailed-route markers at the turned SRAMs' met4 pins (review row D6);
-- decks: DRC and LVS, which need a GDS;
-- electrical: IR drop, slew, capacitance and fanout on the routed design;
-- function: the `rtl` check, which fails on the clock-tree netlist of r05;
-- goals: the size is 2.9 times the planned 37,000 cells.
+- timing: setup (-1.185 ns) and shift hold (-0.127 ns), clock skew and
+  insertion delay, port skew and clock slew;
+- electrical: slew, capacitance, antennas (161 nets), IR drop, and the 716
+  supply pins of late cells;
+- layout: the global-route overflow at the south column mouth, the
+  detailed-route markers at the SRAM pins (review row D6), and the clock
+  trunk shapes on met2;
+- decks: DRC (701 results at the SRAM pins) and LVS (one short);
+- function: the `rtl` check, whose cause is register merging in synthesis;
+- goals: the size is 2.9 times the planned 37,000 cells, and the idle-power
+  check on the final netlist.
 
 ## RTL freeze
 

@@ -25,9 +25,7 @@ instances                  168,125 with fill, taps and diodes
 =========================  =====================================
 
 The placement, clock tree and global route are the same as in r09, which
-ran the same scripts. The worst path of the flow's own report is the
-recovery check from the core reset synchronizer's output to
-``u_reference_unit.metric_offset[11]``.
+ran the same scripts.
 
 Sign-off
 --------
@@ -42,6 +40,8 @@ beside it), frozen, rebuilt, levels, faults, record.
   FAIL  slack   setup/func/ss_100C_1v60: -1.185 ns, bank3 rdata0[25] to
                 u_final_recursion.branch_sum[3][11], 9 of 21978 endpoints
                 hold/shift/ss_100C_1v60: -0.127 ns, scan_en to bank3 rdata0[26]/SCE
+                hold/shift/ff_n40C_1v95: -0.146 ns, u_settings_crossing.dst_data[3]
+                to u_core_config.pending_cfg[26]/SCD (tt -0.238 ns)
   FAIL  clocks  port_skew clk 1.655 ns (at most 0.5), 66 of 99 port registers
                 slew at tt 640.66 ps (at most 150), 938 of 10699 clock pins
   FAIL  electrical  slew at ss: 1048 pins, worst 4.177 ns; capacitance: 4 pins
@@ -51,7 +51,7 @@ beside it), frozen, rebuilt, levels, faults, record.
   FAIL  drc     m4.1 width 668, m4.2 spacing 33, at SRAM pin faces
   FAIL  lvs     1 short, fetch_addr[5] Q with its scan input SCD
   FAIL  rtl     8 of 54 outputs, 3,606 registers (as on the synthesized netlist)
-  FAIL  ir      no figure read in this record
+  FAIL  ir      not measured: 179 cells have their supply pins on no net
 
 Own checks
 ----------
@@ -68,8 +68,10 @@ floorplan, final   fail    reads SCE of the clock gates through the
                            buffered scan_en net and counts fill cells as
                            neighbours, so it does not yet serve a routed
                            database
-idle power         fail    the replay of the final netlist annotated too
-                           few pins and the load analysis did not finish
+idle power         fail    the pin total read from the final netlist
+                           wrapped (18446744073709939796 against
+                           1,885,628 annotated) and the load analysis
+                           did not finish
 =================  ======  =============================================
 
 The rtl check was also run alone on the synthesized netlist of this run

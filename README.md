@@ -28,7 +28,7 @@ four-state simulation pass on the final netlist. Every miss stands in
 | target | limit | measured | source |
 |---|---|---|---|
 | core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | -1.185 ns, 9 of 21,978 endpoints, extracted | r10 sign-off |
-| hold at ff_n40C_1v95 | 0.05 ns uncertainty | func passes, shift -0.127 ns at scan_en into an SRAM data register | r10 sign-off |
+| hold at ff_n40C_1v95 | 0.05 ns uncertainty | func +0.077 ns; shift -0.146 ns at ff and -0.127 ns at ss, 10 endpoints each | r10 sign-off |
 | cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, CI on `903609b` |
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
@@ -37,7 +37,7 @@ four-state simulation pass on the final netlist. Every miss stands in
 | clock skew | at most 0.6 ns | 3.28 ns at ss, 1.29 ns at ff | r10, `scripts/clock_report.tcl` |
 | clock insertion delay | at most 3.5 ns | 8.97 ns at ss, 3.51 ns at ff | r10, `scripts/clock_report.tcl` |
 | idle standard-cell power | at most 15% of full load | 6.1% (56.26 mW full load, 3.46 mW idle) with the clock tree, placement parasitics | `scripts/idle_power.sh` on the clock-tree database of r09 |
-| static IR drop | 3% per rail | fails, figure not yet read from the report | r10 sign-off |
+| static IR drop | 3% per rail | not measured, the check stops on 179 cells with unconnected supply pins | r10 sign-off |
 | scan | eight balanced chains | 8 chains of 1,337 or 1,338 flops, shift simulation passes on the final netlist | r10, `scripts/scan_shift.sh` |
 | global route | no overflow | 276 units at the mouth of the south logic column | r10 |
 | detailed route, DRC, LVS | none | 559 router markers, 701 DRC results (m4.1, m4.2) at SRAM pin faces, 1 short | r10 |
@@ -62,10 +62,10 @@ placement, mutants, equiv, crossings, gatesim, parasitics, corners, macros,
 power, constrained, exceptions, sdc and goals passed on the routed design.
 
 Open, by class:
-- timing: setup (-1.185 ns) and shift hold (-0.127 ns), clock skew and
+- timing: setup (-1.185 ns) and shift hold (-0.146 ns at ff), clock skew and
   insertion delay, port skew and clock slew;
-- electrical: slew, capacitance, antennas (161 nets), IR drop, and the 716
-  supply pins of late cells;
+- electrical: slew, capacitance, antennas (161 nets), and the 716 supply
+  pins of late cells, which also stop the IR-drop check;
 - layout: the global-route overflow at the south column mouth, the
   detailed-route markers at the SRAM pins (review row D6), and the clock
   trunk shapes on met2;

@@ -28,7 +28,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/cpm_detector.toml
 
 .PHONY: views synth floorplan place ci-flow place-report check-floorplan ci-checks \
-  ci model-check bench lanes signoff-function signoff-early cts route eco gds clock-report check-routed fourstate signoff
+  ci model-check bench lanes signoff-function signoff-early cts route eco eco-round gds clock-report check-routed fourstate signoff
 
 views:
 	flow/make_views.sh $(VIEWS_DIR)
@@ -65,16 +65,28 @@ gds: views
 	$(ORFS) do-gds
 
 # repair on the routed database, restarted from the router's own result
-ECO = $(ORFS) CORNERS="$(ECO_CORNERS)" ECO_ODB=$(RESULTS)/5_2_drt.odb run
+# Each round extracts the database it starts from. The nets that a round's
+# incremental route lays out are judged without parasitics inside that round
+# (r17: a repair buffer loaded with 0.25 pF), so the next round repairs them
+# on their extracted wires.
+ECO_ROUNDS ?= 2
 eco: views
+	cp $(RESULTS)/5_2_drt.odb $(RESULTS)/5_2_eco_0.odb
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(MAKE) --no-print-directory eco-round ECO_ODB=$(RESULTS)/5_2_eco_$$((round - 1)).odb \
+	    ECO_OUTPUT=$(RESULTS)/5_2_eco_$$round.odb ECO_STEM=5_2_eco_$$round || exit 1; \
+	done
+	cp $(RESULTS)/5_2_eco_$(ECO_ROUNDS).odb $(RESULTS)/5_2_route.odb
+
+eco-round:
 	pids=""; \
 	for pair in slow:max typ:nom fast:min; do \
-	  $(ORFS) NUM_CORES=4 ECO_ODB=$(RESULTS)/5_2_drt.odb RC_RULES=$${pair#*:} SPEF_FILE=$(RESULTS)/eco_$${pair%:*}.spef \
-	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract_$${pair%:*} & pids="$$pids $$!"; \
+	  $(ORFS) NUM_CORES=4 RC_RULES=$${pair#*:} SPEF_FILE=$(RESULTS)/eco_$${pair%:*}.spef \
+	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_extract_$${pair%:*} & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
-	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_shift_pins.tcl RUN_LOG_NAME_STEM=5_2_eco_shift_pins
-	$(ECO) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) CORNERS="$(ECO_CORNERS)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_shift_pins.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_shift_pins
+	$(ORFS) CORNERS="$(ECO_CORNERS)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)
 
 clock-report:
 	ODB=$(ODB) SDC=$(SDC) $(if $(SPEF),SPEF=$(SPEF)) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log

@@ -9,6 +9,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/eco_$corner.spef }
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The nets of new buffers have no parasitics until the next round, so the
+# weakest buffers are kept out of the repair (r17: a clkbuf_1 wire buffer
+# drove 0.25 pF of its routed net).
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 source $::env(PROJECT_HOME)/flow/scripts/global_route.tcl
 
 proc report_state {} {
@@ -86,7 +91,7 @@ utl::info FLW 982 "$changed nets of new, resized or moved cells unrouted"
 global_route -end_incremental
 # The pass limit of the main route applies here too. In r15 the ECO's route
 # reached 183 markers at pass 15 and rose past 600 after pass 40.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
+set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
 
@@ -117,8 +122,8 @@ for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   clear_congested_guides
   detailed_route {*}$route_args
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.log
+write_db $::env(ECO_OUTPUT)
 
 # closing report
 # A congested incremental route inside repair_antennas withdraws the global

@@ -214,8 +214,8 @@ Faults found since
    * - D17
      - serious
      - The ECO's electrical repair inserts buffers whose nets have no extracted parasitics, so it judges them on estimates, and nothing is timed after the incremental route. In r17 wire20788, a clkbuf_1 so inserted, drove 0.25 pF after the route and set the worst setup path (-1.932 ns at sign-off).
-     - Open. The ECO is to extract its routed result and repair again until a pass adds no violation, with the antenna rounds ahead of that loop.
-     - r17 sign-off and the ECO trial without antenna rounds (-2.719 ns on the same path), runs/r17_density.rst.
+     - The ECO runs in two rounds, each extracting the database it starts from, so the second round repairs the first round's new nets on their routed wires. buf_1 and clkbuf_1 are kept out of the ECO's repair. The antenna rounds stay inside each round, and a third round was not tried.
+     - signoff slack on r20: -0.094 ns on 5 endpoints against -1.932 ns on 14 in r17, and 247 slew pins against 427 (runs/r20_release.rst). Not closed.
    * - D18
      - moderate
      - The hand-off timing script looked for the stock tree builder's leaf names to decide whether the clocks were propagated, so the Liberty models and constraints of r15 and r17 were written with ideal clocks after the designed tree had replaced the stock one.

@@ -27,6 +27,8 @@ r15    bf6c6c2     release run, ECO of 1cc317c              sign-off     -2.876 
 r16    8cb5eaa     unit gates at the launch point           global rt.   -2.823      -364.3   not read   1,091     not run     not read
 r17    0a4d1cf     density 0.60, ECO of c1c2df6             sign-off     -1.932      -6.314   passes     682       176 (DRT)   48.5% placed
 r18    ed42301     r17 from a clean clone, stopped in ECO   ECO          -0.682 ext. -5.174   +0.039     682       176 (DRT)   48.5% placed
+r19    0e1fdb6     r17's flow from a clean clone            sign-off     -1.932      -6.314   passes     682       176 (DRT)   48.5% placed
+r20    b5f13e4     ECO in two rounds, release run           sign-off     -0.094      -0.297   passes     682       176 (DRT)   48.5% placed
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
@@ -34,7 +36,8 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r07_clock_tree.rst``, ``r08_detailed_route.rst``, ``r09_release.rst``, ``r10_release.rst``,
 ``r11_pin_tracks.rst``, ``r11_pin_access.rst``, ``r12_routability.rst``,
 ``r13_macro_heights.rst``, ``r14_clock_tree.rst``, ``r15_release.rst``,
-``r16_release.rst``, ``r17_density.rst``.
+``r16_release.rst``, ``r17_density.rst``, ``r19_release.rst``,
+``r20_release.rst``.
 
 Own checks
 ----------

@@ -13,48 +13,50 @@ banks. The configuration registers are on an APB port with its own clock.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of run r17 from its GDS, with the seven
+The picture shows the routed block of run r20 from its GDS, with the seven
 SRAM macros in red.
 
 ## Status
 
-The block is not signed off. Run r17 (`make signoff` on a clean clone of
-commit `0a4d1cf`, with the ECO of commit `c1c2df6` after two ECO faults, see
-`runs/r17_density.rst`) rebuilt every stage from synthesis to GDS and gave
-SIGNOFF FAIL with 21 checks passed. The checks clocks (one port register) and
-rebuilt (the committed views were those of r15) failed. The views of r17
-were then written again by commit `8713b48` and committed, and
-`signoff run --only rebuilt` passed 8 of 8 on them. The checks that still
-miss are slack (setup only), electrical, antenna, routing, drc and lvs, each
+The block is not signed off. Release 1.0 (tag `v1.0`) is the design of
+commit `b5f13e4` with the views and records of its release run r20:
+`make signoff` on a clean clone of that commit, run end to end without a
+stop (`runs/r20_release.rst`). It gave SIGNOFF FAIL with 21 checks passed.
+The check rebuilt failed because the committed views were still those of
+r17. The views of r20 were then written by `make handoff RUN=r20` from the
+same database and committed. The checks that miss are slack (setup only),
+clocks (one port register), electrical, antenna, routing, drc and lvs, each
 in `signoff/pending`. Of the own checks the scan shift, the four-state
-simulation and the floorplan check pass on the final database, and the
-routed-DEF check and the clock report fail. The idle-power check passes
-(6.8% of full load, against 17.7% in r15).
+simulation, the floorplan check and the idle-power check pass on the final
+database, and the routed-DEF check and the clock report fail. Run r19, the
+flow of r17 from a clean clone of commit `0e1fdb6`, reproduced r17 exactly
+(`runs/r19_release.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | -1.932 ns, 14 of 25,714 endpoints, extracted (r15: -2.876 ns) | r17 sign-off |
-| hold, both modes, every corner | 0.05 ns uncertainty | passes (func and shift at ss, tt and ff) | r17 sign-off |
-| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r17 |
+| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | -0.094 ns, 5 of 25,714 endpoints, TNS -0.297 ns, extracted (r17: -1.932 ns) | r20 sign-off |
+| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.050 ns) | r20 sign-off |
+| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r20 |
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
-| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die, 48.5% after placement | r11 floorplan check, r17 |
-| size | 212,000 cells at most (locked) | 109,132 cells at LANES = 3 after synthesis (the sign-off size check counts 104,484) | r17 synthesis and sign-off |
-| clock skew | at most 0.6 ns | 1.261 ns at ss, 0.574 ns at ff (clk); pclk 0.692 ns at ss | r17, `scripts/clock_report.tcl` on the final database |
-| clock insertion delay | at most 3.5 ns | 4.240 ns at ss, 1.736 ns at ff | r17, same |
-| clk port skew and clock pin slew | sign-off clocks check | port skew 0.857 ns against 0.5 ns at 1 of 101 port registers (core reset synchronizer) | r17 sign-off |
-| idle standard-cell power | at most 15% of full load | 6.8% (5.838 mW idle, 86.127 mW full load, tt_025C_1v80, 6_final.spef, every pin annotated); 17.7% in r15 | r17, `scripts/idle_power.sh -s` on the final netlist |
-| static IR drop | 3% per rail | passes, 6 mW per SRAM | r17 sign-off |
-| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, 1,337 or 1,338 a chain) | r17, `scripts/scan_shift.sh` |
-| global route | no overflow | 682 units, mostly met4 (549) | r17 |
-| detailed route, DRC, LVS | none | 176 router markers after the main route, 523 after the ECO's antenna rounds, all at SRAM pin faces; DRC 98 results (m4.1 90, m4.2 4, m3.2 4) against 111 in r15; LVS 1 short (forward-metric RAM 1 addr1[6] with addr1[7]) | r17 |
-| antennas | none | 9 nets, all met4 at SRAM data inputs (r15: 24) | r17 sign-off |
+| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die, 48.5% after placement | r20 floorplan check, r20 |
+| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r20 sign-off |
+| clock skew | at most 0.6 ns | 1.261 ns at ss, 0.571 ns at ff (clk); pclk 0.693 ns at ss | r20, `scripts/clock_report.tcl` on the final database |
+| clock insertion delay | at most 3.5 ns | 4.236 ns at ss, 1.732 ns at ff | r20, same |
+| clk port skew and clock pin slew | sign-off clocks check | port skew 0.857 ns against 0.5 ns at 1 of 101 port registers (core reset synchronizer) | r20 sign-off |
+| idle standard-cell power | at most 15% of full load | 6.8% (5.838 mW idle, 86.115 mW full load, tt_025C_1v80, 6_final.spef, every pin annotated) | r20, `scripts/idle_power.sh -s` on the final netlist |
+| static IR drop | 3% per rail | 1.01% VDD, 0.99% VSS, 6 mW per SRAM | r20 sign-off |
+| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, 1,337 or 1,338 a chain) | r20, `scripts/scan_shift.sh` |
+| global route | no overflow | 682 units, mostly met4 (549) | r20 |
+| detailed route, DRC, LVS | none | 176 router markers after the main route, 522 after the ECO, all at SRAM pin faces; DRC 98 results (m4.1 90, m4.2 4, m3.2 4); LVS 1 short (forward-metric RAM 1 addr1[6] with addr1[7]) | r20 |
+| antennas | none | 4 nets, all met4 at metric bank 1 data inputs (r17: 9) | r20 sign-off |
+| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 247 pins at ss (r17: 427), capacitance at 1 pin (history RAM dout1[27], 28.89 fF against 27.56 fF) | r20 sign-off |
 
 Flow figures come from the runs in `runs/runs.rst`, each with its commit.
 They are estimates from placement or global-route parasitics, and the SRAMs
 have typical-only timing views. Slack marked sign-off is from extracted
 parasitics with the SRAMs' typical views, so it is an estimate too. The
-bench and mutant figures are from the sign-off of r17 and from CI.
+bench and mutant figures are from the sign-off of r20 and from CI.
 
 The design is flat, so the timing that `signoff` reports for `cpm_detector`
 is the flat timing of the block.
@@ -65,27 +67,26 @@ table (`doc/design_review.rst`), the verification notes
 (`doc/verification.rst`), the bit-true model (`model/`), the RTL (`rtl/`,
 LANES = 3), the testbench (`tb/`, eleven runs, all passing), the mode
 constraints (`constraints/`), the flow scripts for every stage (`flow/`),
-and the hand-off views of r17 (`handoff/`, `doc/integration.rst`), written
-from a database that is not signed off. In r17
-the sign-off checks design, bench, size, coverage, structure, placement,
-mutants, crossings, grid, macros, equiv, parasitics, corners, gatesim,
-constrained, exceptions, sdc, power, rtl, ir and goals passed on the routed
-design.
+and the hand-off views of r20 (`handoff/`, `doc/integration.rst`), written
+from a database that is not signed off. In r20 the sign-off checks design,
+bench, size, coverage, structure, placement, mutants, crossings, grid,
+macros, equiv, parasitics, corners, gatesim, constrained, exceptions, sdc,
+power, rtl, ir and goals passed on the routed design.
 
 Open, by class:
-- timing: setup at ss (-1.932 ns behind a buffer that the ECO added and the
-  incremental route then loaded with 0.25 pF; the ECO does not check its
-  own routed result), clock skew (1.261 ns), insertion delay (4.240 ns) and
-  the port skew of the core reset synchronizer (0.857 ns);
-- electrical: 427 slew results at ss (139 at antenna diodes, 80 at SCE pins,
-  the rest not sorted by cause) and 6 capacitance results, the worst two on
-  repair buffers, and 9 antenna nets;
+- timing: setup at ss (-0.094 ns on 5 endpoints after the ECO's second
+  round), clock skew (1.261 ns), insertion delay (4.236 ns) and the port
+  skew of the core reset synchronizer (0.857 ns);
+- electrical: 247 slew results at ss, not sorted by cause, one capacitance
+  result at a history RAM output, and 4 antenna nets;
 - layout: global-route overflow (682), the detailed-route markers and
   routing-check shorts at the SRAM pin faces (review row D6), and clock trunk
-  shapes below met3 (18,807 of 29,680);
-- decks: DRC and LVS at the SRAM pin faces;
-- release: no v1.0 tag is set, since the design is not signed off and r17
-  is not a run of one commit.
+  shapes below met3 (18,836 of 29,686);
+- decks: DRC and LVS at the SRAM pin faces.
+
+A release run names itself in the views' headers only when started as
+`RUN=rNN make signoff`; r19 and r20 were started without it, so their views
+said `run base` and r20's were written again with `RUN=r20`.
 
 ## RTL freeze
 

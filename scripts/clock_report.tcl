@@ -92,7 +92,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$pin in {X GCLK}} { set output $iterm }
   }
   if {$input eq "" || $output eq "" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} continue
-  if {[regexp {^clock_(root|trim|launch|free|region|node|tap|leaf|macro|test)} $name -> stage]} {
+  if {[regexp {^clock_(root|trim|launch|free|region|node|tap|leaf|delay|macro|test)} $name -> stage]} {
   } elseif {[string match *dlclkp* $master]} {
     set stage "fine gate"
     foreach load [[$output getNet] getITerms] {
@@ -114,7 +114,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict lappend stages $stage [expr {$end - $start}]
 }
 puts [format "%-10s %6s %8s %8s %8s" stage cells min mean max]
-foreach stage {port root trim "unit gate" free launch region node tap "fine gate" leaf macro test} {
+foreach stage {port root trim "unit gate" free launch region node tap "fine gate" leaf delay macro test} {
   if {![dict exists $stages $stage]} continue
   set values [lsort -real [dict get $stages $stage]]
   puts [format "%-10s %6d %8.3f %8.3f %8.3f" $stage [llength $values] [lindex $values 0] \

@@ -151,8 +151,10 @@ set_case_analysis 0 [get_ports scan_en]
 # trim cells
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set masters {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
-set latest [clock_balance $trims $masters 0.6]
+set ::trim_masters {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1}
+set ::trims $trims
+set latest [clock_balance $trims $::trim_masters 0.6]
 utl::info FLW 943 [format "trim cells chosen for a latest region mean of %.3f ns" $latest]
 
 # pclk tree

@@ -5,7 +5,7 @@ The plan was reviewed for faults in ordinary operation, at limits, under
 errors and across mode changes, and against its budgets. Each row gives the
 failing case, its severity, the fix taken and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan before any design work.
-Rows S1 and S2 come from a second review of the plan. Rows D1 to D19 are
+Rows S1 and S2 come from a second review of the plan. Rows D1 to D21 are
 faults found in the design since.
 
 Plan review
@@ -224,5 +224,15 @@ Faults found since
    * - D19
      - moderate
      - The core reset synchronizer's release flip-flop is a port register (rst_n) and sits on the earliest leaf of the free domain, 0.857 ns before the mean of the port registers at ss against the 0.5 ns limit.
-     - Open. The port registers are to get leaves of their own, trimmed to the mean.
-     - signoff clocks on r17.
+     - After the trims are chosen again (row D20), each clk register on a port path or SRAM clock pin more than 0.25 ns before its mean gets a delay cell in front of its clock pin, chosen to bring it closest to the mean (commit d54f922).
+     - signoff clocks on r17 and r20 (0.857 ns); clock report of r21 and r22 at the clock-tree stage, where both reset synchronizer stages were delayed. Not yet routed or signed off.
+   * - D20
+     - moderate
+     - The trims were chosen inside the tree builder's hook, before the legalizer, the APB tree, the test clock buffer and the timing repair, and never again. In r17 the region means then ran from 3.06 to 4.41 ns at ss, 33 of 57 trims were at the slowest master, and the clk skew was 1.408 ns after the tree.
+     - The trims are chosen again from the fastest master once the tree is complete, ahead of the test clock buffer and the repair, with dlygate4sd3_1 as the slowest trim.
+     - clock report at the clock-tree stage: 0.612 ns at ss, 0.283 ns at ff on r17's placement (runs/r21_clock_balance.rst), 0.699 and 0.282 ns in r22. Skew and insertion delay still miss at ss.
+   * - D21
+     - moderate
+     - The tie repair gives every tied SRAM pin a tie cell of its own. Four tied addr1 pins of forward-metric RAM 1 stand 0.68 um apart, and the router joined two of them, which LVS reports as a short between two nets (r17, r19, r20).
+     - The tied pins on one face of each SRAM share one tie cell for each value (flow/scripts/sram_ties.tcl, 61 pins).
+     - Floorplan of r22 (61 pins moved, 61 tie cells removed). LVS on a routed database not yet run.

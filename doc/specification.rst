@@ -498,8 +498,9 @@ stage       cell                     placement and load
 ==========  =======================  ============================================================
 root        clkbuf_16                beside the clk pin, drives the trim cells
 trim        clkbuf_4, clkbuf_1,      beside the pin, one for each region, chosen so that the
-            clkdlybuf4s25_1 or       regions receive the clock together
-            clkdlybuf4s50_1
+            clkdlybuf4s25_1,         regions receive the clock together
+            clkdlybuf4s50_1 or
+            dlygate4sd3_1
 unit gate   copy of the unit gate,   beside the pin, one for each region of its domain
             or clkbuf_1 in the free
             domain
@@ -510,6 +511,7 @@ tap         clkbuf_16                at the centre of up to 8 leaf drivers withi
 leaf        fine gate copy           at the centre of up to 6 flip-flops within 60 um
             clkbuf_8                 up to 12 flip-flops of a unit or of the free domain within 100 um
             clkbuf_8                 one for each SRAM clock pin, 25 um outside the macro's channel
+delay       clkbuf_2 or clkdlybuf4s  beside an early port register or SRAM clock pin, drives that pin
 ==========  =======================  ============================================================
 
 Each domain (the five units and the free domain) has its own taps, nodes,
@@ -521,6 +523,13 @@ The free domain, which is everything clk reaches without a unit gate, has a
 clkbuf_1 in place of the gate copy. The launch buffers give each region a
 trunk of its own from the pin, so a trunk drives only its own wire. The trim
 cells delay the nearer regions by one cell each instead of a chain.
+The trims are chosen twice. The second choice starts every trim at clkbuf_4
+and is made once the tree is complete and legal, ahead of the test clock
+buffer and the timing repair, so that hold is repaired on the final clock
+arrivals. A clk register on a port path, or an SRAM clock pin, that still
+arrives more than 0.25 ns before its mean then gets one delay cell (clkbuf_2
+or a clkdlybuf4s cell) in front of its clock pin, chosen to bring it closest
+to the mean. The sign-off holds port registers within 0.5 ns of their mean.
 
 The gate copies load the enable and scan_en nets of their originals. scan_en
 is held by case analysis in the functional constraints, so the case value is
@@ -562,9 +571,10 @@ test mux    1       0.632       0.632       0.632
 The farthest region sets the insertion delay. Its path is the root, the
 fastest trim, a unit gate, the launch buffer with a trunk of about 2 mm
 (1.0 ns), the region buffer behind that trunk's slow edge (0.75 ns), a node,
-a tap and a fine gate or leaf buffer, about 4.4 ns in all. The trims then hold
-the nearer regions back to the same mean, so the spread inside the regions
-sets the skew. Neither limit is met at ss. On the same database:
+a tap and a fine gate or leaf buffer, about 4.4 ns in all. In r17 the trims
+were chosen only once, before the tree was complete, and the region means
+spread from 3.06 to 4.41 ns. Neither limit is met at ss. On the same
+database:
 
 ==========  ======  =========  =========  =========  =========
 clock       corner  min (ns)   mean (ns)  max (ns)   skew (ns)
@@ -579,4 +589,7 @@ The SRAM clock pins lie between 0.31 ns before and 0.09 ns after the mean at
 ss. After the tree the repair leaves a setup slack of +0.047 ns and a hold
 slack of +0.110 ns. On the routed database with its extracted parasitics the
 latest sink is at 4.240 ns and the skew 1.261 ns at ss (run r17), and the
-integration notes give both corners.
+integration notes give both corners. With the trims chosen a second time and the delay
+cells of the port registers and SRAM pins, the same placement gave a skew of
+0.612 ns at ss and 0.283 ns at ff, with the latest sink at 4.158 ns, at the
+clock-tree stage (run r21).

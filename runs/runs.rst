@@ -29,6 +29,8 @@ r17    0a4d1cf     density 0.60, ECO of c1c2df6             sign-off     -1.932 
 r18    ed42301     r17 from a clean clone, stopped in ECO   ECO          -0.682 ext. -5.174   +0.039     682       176 (DRT)   48.5% placed
 r19    0e1fdb6     r17's flow from a clean clone            sign-off     -1.932      -6.314   passes     682       176 (DRT)   48.5% placed
 r20    b5f13e4     ECO in two rounds, release run           sign-off     -0.094      -0.297   passes     682       176 (DRT)   48.5% placed
+r21    d54f922     trims on the complete tree (r17 place)   clock tree   +0.247      0        +0.145     not run   not run     not read
+r22    d54f922     shared SRAM tie nets, r21's tree         global rt.   -1.094      -        +0.132     652       not run     not read
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
@@ -37,7 +39,7 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r11_pin_tracks.rst``, ``r11_pin_access.rst``, ``r12_routability.rst``,
 ``r13_macro_heights.rst``, ``r14_clock_tree.rst``, ``r15_release.rst``,
 ``r16_release.rst``, ``r17_density.rst``, ``r19_release.rst``,
-``r20_release.rst``.
+``r20_release.rst``, ``r21_clock_balance.rst``, ``r22_global_route.rst``.
 
 Own checks
 ----------

@@ -88,6 +88,22 @@ A release run names itself in the views' headers only when started as
 `RUN=rNN make signoff`; r19 and r20 were started without it, so their views
 said `run base` and r20's were written again with `RUN=r20`.
 
+### After release 1.0
+
+Two flow changes follow the release and have been taken only to global
+route, so the figures above do not show them:
+
+- commit `6be58c5`: the tied pins on one face of each SRAM share one tie
+  cell for each value, against the LVS short between two tie nets at
+  forward-metric RAM 1 (review row D21);
+- commit `d54f922`: the clock trims are chosen a second time on the
+  complete tree, and early port registers and SRAM clock pins get a delay
+  cell toward their mean (review rows D19 and D20). At the clock-tree stage
+  the clk skew fell from 1.408 to 0.612 ns at ss on r17's placement
+  (`runs/r21_clock_balance.rst`), and to 0.699 ns with global-route overflow
+  652 and setup +0.005 ns after repair in r22
+  (`runs/r22_global_route.rst`).
+
 ## RTL freeze
 
 The RTL is frozen at commit `22b1543`. It last changed at `b6bc937`. A later

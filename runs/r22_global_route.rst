@@ -33,6 +33,13 @@ Two port registers and one SRAM clock pin (``FLW-0945``, ``FLW-0948``)
 were delayed on this placement. The earliest sink at ss is now
 ``u_status_crossing.u_acknowledge_sync`` at 3.449 ns.
 
-Not done: detailed routing, the ECO and the sign-off of these changes, so
-the LVS short, the port-skew check and the routed skew are not yet shown
-closed. Where the remaining overflow lies was not read.
+The main detailed route was then run at eight threads on this database. It
+stopped at its limit of 20 passes with 154 markers (r17: 176), 55 of them
+at forward-metric RAM 1 (r17: 62). Ten of them lie at the tied addr1[4]
+to addr1[7] pins (x 2,453 um, y 85.7 to 87.9 um), all on the one shared
+net36: 7 shorts against the macro's obstruction and 3 NS_Metal. Two tie
+nets no longer meet there, but the pin face is still not routed clean.
+
+Not done: the ECO and the sign-off of these changes, so the LVS short, the
+port-skew check and the routed skew are not yet shown closed. Where the
+remaining overflow lies was not read.

@@ -235,4 +235,4 @@ Faults found since
      - moderate
      - The tie repair gives every tied SRAM pin a tie cell of its own. Four tied addr1 pins of forward-metric RAM 1 stand 0.68 um apart, and the router joined two of them, which LVS reports as a short between two nets (r17, r19, r20).
      - The tied pins on one face of each SRAM share one tie cell for each value (flow/scripts/sram_ties.tcl, 61 pins).
-     - Floorplan of r22 (61 pins moved, 61 tie cells removed). LVS on a routed database not yet run.
+     - Floorplan of r22 (61 pins moved, 61 tie cells removed). r22's main detailed route left 10 markers of the shared net against the macro at those pins (runs/r22_global_route.rst). LVS on a routed database not yet run. Not closed.

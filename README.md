@@ -95,7 +95,8 @@ route, so the figures above do not show them:
 
 - commit `6be58c5`: the tied pins on one face of each SRAM share one tie
   cell for each value, against the LVS short between two tie nets at
-  forward-metric RAM 1 (review row D21);
+  forward-metric RAM 1 (review row D21). In r22's main detailed route the
+  shared net still left 10 markers against the macro at those pins;
 - commit `d54f922`: the clock trims are chosen a second time on the
   complete tree, and early port registers and SRAM clock pins get a delay
   cell toward their mean (review rows D19 and D20). At the clock-tree stage

@@ -405,13 +405,22 @@ notch the pins.
 macro                        orientation  lower left (um)     placement
 ===========================  ===========  ==================  ===============================================
 history RAM                  R270         418.14, 694.02      centre band, write face west, read face east
-metric bank 0                R90          984.40, 1210.02     north pair, pins east to the logic column
-metric bank 1                R270         1621.04, 1210.02    north pair, pins west to the logic column
-metric bank 2                R90          984.40, 21.76       south pair, pins east to the logic column
-metric bank 3                R270         1621.04, 21.76      south pair, pins west to the logic column
-forward-metric RAM 0         R270         2453.18, 1413.34    north-east, pins west to the final recursion
-forward-metric RAM 1         R270         2453.18, 21.76      south-east, pins west to the final recursion
+metric bank 0                R90          984.40, 1209.87     north pair, pins east to the logic column
+metric bank 1                R270         1621.04, 1209.87    north pair, pins west to the logic column
+metric bank 2                R90          984.40, 21.91       south pair, pins east to the logic column
+metric bank 3                R270         1621.04, 21.91      south pair, pins west to the logic column
+forward-metric RAM 0         R270         2453.18, 1413.19    north-east, pins west to the final recursion
+forward-metric RAM 1         R270         2453.18, 21.91      south-east, pins west to the final recursion
 ===========================  ===========  ==================  ===============================================
+
+Every met4 pin centre of an SRAM face lies on a 0.68 um grid, the pitch of
+the met3 tracks, so the banks and forward-metric RAMs stand 0.15 um off the
+core edges, at the heights that put every pin centre on a met3 track. The
+router then reaches each pin by a met4 stub at the pin's own height and a
+via3 onto the track. Off the track it jogs 0.15 um inside the pin, and the
+line end of that jog overlaps the macro's met4 beside the pin. The history
+RAM keeps its strap-pair height, because a move onto a track there (0.27 or
+0.41 um) left its ring without vias from the straps.
 
 The history RAM stands where a north-counted met5 pair lies on its upper
 ring, with its north face 0.80 um above a boundary of the global router's

@@ -72,6 +72,36 @@ proc place {inst x y orientation} {
   utl::info FLW 903 [format "%s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
 }
 
+# met3 track heights
+# Every met4 pin centre of a face lies on the same 0.68 um grid as met3's
+# tracks, so one height in each track pitch puts all of them on a track. The
+# router then reaches each pin by a met4 stub at the pin's own height and a
+# via3 onto that track. Off the track it jogs 0.15 um inside the pin, and the
+# jog's line end reaches into the macro's met4 beside the pin (r22 markers).
+proc track_y {inst x y orientation direction} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer met3]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set offsets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    if {$layer ne "met4"} continue
+    set box [$iterm getBBox]
+    dict set offsets [expr {(([$box yMin] + [$box yMax]) / 2 - $origin) % $step}] 1
+  }
+  if {[dict size $offsets] != 1} {
+    utl::error FLW 905 "[$inst getName] has met4 pins at [dict size $offsets] offsets from the met3 tracks"
+  }
+  set offset [lindex [dict keys $offsets] 0]
+  if {$offset == 0} { return $y }
+  set shift [expr {$direction eq "down" ? -$offset : $step - $offset}]
+  return [expr {$y + $shift / double($dbu)}]
+}
+
 proc macro_size {inst} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -88,9 +118,11 @@ set bank_south_east [find_macro *u_metric_bank3*]
 
 # met5 strap pairs
 # The SRAM supply rings turn horizontal on met4 once a macro stands up, so
-# macros sit where met5 strap pairs of the grid lie exactly on a ring's lower
-# or upper pair of sides. The lower pairs count from the south core edge and the
-# upper pairs from the north edge.
+# macros sit where met5 strap pairs of the grid lie on a ring's lower or upper
+# pair of sides. The lower pairs count from the south core edge and the upper
+# pairs from the north edge. The move of a bank or forward-metric RAM onto the
+# met3 tracks shifts its ring 0.15 um against the straps, and the grid still
+# places the vias.
 set strap_pitch $::env(PDN_MET5_PITCH)
 
 # history RAM
@@ -100,6 +132,9 @@ set strap_pitch $::env(PDN_MET5_PITCH)
 # a gcell boundary is taken. The global router's gcells are 6.9 um from the die
 # origin, and a face that fills most of a gcell row leaves no capacity for the
 # nets into its pins.
+# Its pins stay off the met3 tracks. At the heights near the middle that meet
+# the gcell rule, the move onto a track is 0.27 to 0.41 um, and the grid then
+# made no via from the straps to the ring.
 lassign [macro_size $history] width height
 set x [track_x [expr {$core_llx + 0.14 * $core_width}] $width]
 set gcell 6.9
@@ -122,18 +157,19 @@ set column_width 220.0
 lassign [macro_size $bank_north_west] width height
 set west_x [track_x [expr {$core_llx + 0.34 * $core_width}] $width]
 set east_x [track_x [expr {$west_x + $width + $column_width}] $width]
-place $bank_north_west $west_x [expr {$core_ury - $height}] R90
-place $bank_north_east $east_x [expr {$core_ury - $height}] R270
-place $bank_south_west $west_x $core_lly R90
-place $bank_south_east $east_x $core_lly R270
+set north_y [expr {$core_ury - $height}]
+place $bank_north_west $west_x [track_y $bank_north_west $west_x $north_y R90 down] R90
+place $bank_north_east $east_x [track_y $bank_north_east $east_x $north_y R270 down] R270
+place $bank_south_west $west_x [track_y $bank_south_west $west_x $core_lly R90 up] R90
+place $bank_south_east $east_x [track_y $bank_south_east $east_x $core_lly R270 up] R270
 
 # forward-metric RAMs
 # In the north-east and south-east corners, flush with the core edges to within
 # a site, port 0 toward the final recursion west of them.
 lassign [macro_size $forward_north] width height
 set x [expr {$core_llx + floor(($core_urx - $width - $core_llx) / $site_width) * $site_width}]
-place $forward_north $x [expr {$core_ury - $height}] R270
-place $forward_south $x $core_lly R270
+place $forward_north $x [track_y $forward_north $x [expr {$core_ury - $height}] R270 down] R270
+place $forward_south $x [track_y $forward_south $x $core_lly R270 up] R270
 
 # routing channels
 # Every face carries used or tied pins. Faces inside the core get a hard

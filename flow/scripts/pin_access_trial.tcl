@@ -25,6 +25,7 @@ set faces {
   u_metric_bank_switch.u_metric_bank2.u_sram east
   u_reference_unit.u_history_ram.u_sram west
 }
+if {[info exists ::env(PIN_ACCESS_FACES)]} { set faces $::env(PIN_ACCESS_FACES) }
 set pin_depth [expr {round(1.06 * $dbu)}]
 set sram_boxes {}
 foreach inst [$block getInsts] {

@@ -123,6 +123,21 @@ for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.log
+
+# distinct router markers
+# Each detailed_route call of one session lists the markers of every earlier
+# call again, so the report of r20's second round held its 174 markers
+# three times (522 lines).
+set stream [open $::env(REPORTS_DIR)/$::env(ECO_STEM)_drc.rpt]
+set markers {}
+set marker ""
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*violation type:} $line]} { set marker [string trim $line] ; continue }
+  append marker " [string trim $line]"
+  if {[regexp {^\s*bbox} $line]} { dict set markers $marker 1 }
+}
+close $stream
+utl::info FLW 984 "[dict size $markers] distinct router markers after the ECO"
 write_db $::env(ECO_OUTPUT)
 
 # closing report

@@ -185,6 +185,31 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 948 [format "%d SRAM clock pins delayed toward the mean clk register arrival of %.3f ns" $delayed $core_mean]
+
+# early registers
+# After the trims a few registers on short branches still lead the latest sink
+# of their clock by more than 0.55 ns at ss (clk: 12 in r23, the earliest a
+# status synchronizer at 3.449 ns against 4.148 ns). Each gets a delay cell
+# toward its clock's mean, so that the skew stays within 0.6 ns with some room
+# for the routed wires. Clock gates are left alone, since they lead whole
+# groups.
+foreach clock {clk pclk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match *lclkp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e3 || $arrival == 0} continue
+    dict set arrivals [get_full_name $pin] $arrival
+  }
+  set latest_sink [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set mean [mean_arrival [all_registers -clock $clock -clock_pins]]
+  set delayed 0
+  dict for {name arrival} $arrivals {
+    if {$arrival < $latest_sink - 0.55} { incr delayed [delay_toward $name $mean $delay_masters] }
+  }
+  utl::info FLW 949 [format "%d %s registers over 0.55 ns ahead of the latest sink at %.3f ns delayed toward %.3f ns" \
+    $delayed $clock $latest_sink $mean]
+}
 estimate_parasitics -placement
 
 # test clock mux onto the clk tree

@@ -140,10 +140,10 @@ reason = "each request is cleared by link_rst_n = src_rst_n | dst_rst_n, which t
 
 [[crossing]]
 scheme = "other"
-from = ["u_apb_registers.*", "u_apb_reset_sync.*"]
+from = ["u_apb_reset_sync.u_release.q"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "a scan chain may end on a pclk register of the apb registers or their reset synchronizer, which placement decides (r20: apb_rdata[7], r23: the synchronizer's release flip-flop), and scan_out is unread by the chip in functional operation"
+reason = "scan chain 2 ends on the apb reset synchronizer's release flip-flop, a pclk register, which placement decides (r20 ended it on apb_rdata[7]), and scan_out is unread by the chip in functional operation"
 
 # hand-off views, committed from the release run by make handoff-commit
 # The manifest is left out, since the GDS and SPEF it lists carry the date

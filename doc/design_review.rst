@@ -5,7 +5,7 @@ The plan was reviewed for faults in ordinary operation, at limits, under
 errors and across mode changes, and against its budgets. Each row gives the
 failing case, its severity, the fix taken and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan before any design work.
-Rows S1 and S2 come from a second review of the plan. Rows D1 to D21 are
+Rows S1 and S2 come from a second review of the plan. Rows D1 to D24 are
 faults found in the design since.
 
 Plan review
@@ -160,7 +160,7 @@ Faults found since
      - serious
      - The turned macros put their met4 data pins on east and west faces as 0.38 um stubs running across met4's vertical direction. The detailed router reaches every one of them by a planar met4 jog (2,655 access points, none by via), and the jogs leave notches at the macro edge and sit within spacing of the macro's own met4 obstruction. On the r05 database about 550 met4 markers remained after 35 passes, every one at an SRAM pin face, and run r09 stopped at 559 after 20 passes.
      - The router's pin access offers a via only upward from the pin layer, so every pin is entered on met4 (r11 trial). The flow's LEF copy drops a met3 obstruction line that the layout does not have and adds met4 obstructions between the face pins, which keeps the router from running met4 along the face inside the outline (69 markers to 3 on a clipped route of two faces). Macro heights that put every pin centre on a met3 track were tried and dropped (global-route overflow 1,000 against 230, r11 and r13).
-     - Runs r08, r09, r11 (clipped route of two faces) and r15 (signoff routing and drc).
+     - Runs r08, r09, r11 (clipped route of two faces) and r15 (signoff routing and drc). Row D24 gives the cause of what r23 still shows (92 met4 shorts, 88 m4.1 results).
    * - D7
      - moderate
      - The request flop of each handshake crossing is reset by the OR of both domain resets (kept so that one reset alone never tears a load). If one domain enters reset while the other leaves it, that reset can be a short pulse on a flop of the other clock, which may leave the settings crossing's held word half loaded.
@@ -225,14 +225,29 @@ Faults found since
      - moderate
      - The core reset synchronizer's release flip-flop is a port register (rst_n) and sits on the earliest leaf of the free domain, 0.857 ns before the mean of the port registers at ss against the 0.5 ns limit.
      - After the trims are chosen again (row D20), each clk register on a port path or SRAM clock pin more than 0.25 ns before its mean gets a delay cell in front of its clock pin, chosen to bring it closest to the mean (commit d54f922).
-     - signoff clocks on r17 and r20 (0.857 ns); clock report of r21 and r22 at the clock-tree stage, where both reset synchronizer stages were delayed. Not yet routed or signed off.
+     - signoff clocks on r17 and r20 (0.857 ns) and on r23, where it passes (0.245 ns at ss, no port register over).
    * - D20
      - moderate
      - The trims were chosen inside the tree builder's hook, before the legalizer, the APB tree, the test clock buffer and the timing repair, and never again. In r17 the region means then ran from 3.06 to 4.41 ns at ss, 33 of 57 trims were at the slowest master, and the clk skew was 1.408 ns after the tree.
      - The trims are chosen again from the fastest master once the tree is complete, ahead of the test clock buffer and the repair, with dlygate4sd3_1 as the slowest trim.
-     - clock report at the clock-tree stage: 0.612 ns at ss, 0.283 ns at ff on r17's placement (runs/r21_clock_balance.rst), 0.699 and 0.282 ns in r22. Skew and insertion delay still miss at ss.
+     - clock report at the clock-tree stage: 0.612 ns at ss, 0.283 ns at ff on r17's placement (runs/r21_clock_balance.rst), 0.699 and 0.282 ns in r22. On r23's final database 0.745 ns at ss and 0.329 ns at ff (r20: 1.261 and 0.571 ns). Skew and insertion delay still miss at ss.
    * - D21
      - moderate
      - The tie repair gives every tied SRAM pin a tie cell of its own. Four tied addr1 pins of forward-metric RAM 1 stand 0.68 um apart, and the router joined two of them, which LVS reports as a short between two nets (r17, r19, r20).
      - The tied pins on one face of each SRAM share one tie cell for each value (flow/scripts/sram_ties.tcl, 61 pins).
-     - Floorplan of r22 (61 pins moved, 61 tie cells removed). r22's main detailed route left 10 markers of the shared net against the macro at those pins (runs/r22_global_route.rst). LVS on a routed database not yet run. Not closed.
+     - Floorplan of r22 (61 pins moved, 61 tie cells removed). r22's main detailed route left 10 markers of the shared net against the macro at those pins (runs/r22_global_route.rst). signoff lvs passes on r23.
+   * - D22
+     - minor
+     - Each detailed_route call in one OpenROAD session lists the markers of every earlier call of the session again, so the ECO's report of r20 held 522 lines for 174 distinct markers, and the records read it as the ECO adding markers.
+     - The ECO counts the distinct markers of its report (FLW-0984, commit 0714cdb).
+     - Reports of r20 and r23 read again: 176 to 174 and 154 to 152 distinct markers from the main route to the ECO's end (runs/r23_release.rst).
+   * - D23
+     - minor
+     - Placement decides which flip-flop ends each scan chain. In r23 chain 2 ended on the apb reset synchronizer's release flip-flop instead of an apb register, so the crossings check found that crossing unlisted and the entry for the apb registers matching nothing.
+     - The entry names the synchronizer's flip-flop (commit dccd545). A chain order that always ends on a clk flip-flop would remove the entry, and is not built.
+     - signoff run --only crossings on r23's netlist, 14 of 14. The next placement may end the chain elsewhere.
+   * - D24
+     - serious
+     - Every met4 pin centre of the banks and forward-metric RAMs stood 0.15 um off a met3 track. The router brought met3 in on the track and jogged 0.15 um inside the 0.38 um pin, and the 0.3 um wire reached 0.11 um past the pin into the macro's met4, which the router reports as a short and the layout check as an m4.1 width result.
+     - The six macros stand 0.15 um off the core edges, at the heights that put every pin centre on a met3 track (commit 08e9c40). The history RAM keeps its height, since a move onto a track left its ring without vias from the straps.
+     - Clipped route of two faces, 67 markers to 2; main route of r24, 154 markers to 24, with no global-route overflow (runs/r24_pin_tracks.rst). ECO, layout check and sign-off not yet run.

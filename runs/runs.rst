@@ -11,7 +11,7 @@ run    commit      netlist and change                       stage        WNS (ns
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 r01    166e459     kept hierarchy, 129,328 cells, LANES 3   placement    +0.657      0        +0.105     not run   not run     0.934 (48.1% util)
 r02    166e459     flat, 106,275 cells, same die            placement    +0.76       0        not read   not run   not run     0.853 (47%)
-r03    9f57a86     flat, 45% die 2871.32 x 1914.88 um        placement    +0.521      0        +0.125     not run   not run     0.850 (48.3%)
+r03    9f57a86     flat, 45% die of 2871.32 x 1914.88       placement    +0.521      0        +0.125     not run   not run     0.850 (48.3%)
 r04    88b0cca     r03 placed database, route alone         global rt.   not read    -        -          8         not run     -
 r05    88b0cca     scan chains, clock tree, repair          clock tree   -0.001      -0.001   +0.040     8         not run     not read
 r06    22b1543     history RAM at y 694.02, route alone     global rt.   not read    -        -          5         not run     -
@@ -26,11 +26,14 @@ r14    6852113     designed clock tree on r11 placement     clock tree   +0.175 
 r15    bf6c6c2     release run, ECO of 1cc317c              sign-off     -2.876      -8.071   passes     593       201 (DRT)   52.3% final
 r16    8cb5eaa     unit gates at the launch point           global rt.   -2.823      -364.3   not read   1,091     not run     not read
 r17    0a4d1cf     density 0.60, ECO of c1c2df6             sign-off     -1.932      -6.314   passes     682       176 (DRT)   48.5% placed
-r18    ed42301     r17 from a clean clone, stopped in ECO   ECO          -0.682 ext. -5.174   +0.039     682       176 (DRT)   48.5% placed
+r18    ed42301     r17 from a clean clone, stopped in ECO   ECO          -0.682 ext  -5.174   +0.039     682       176 (DRT)   48.5% placed
 r19    0e1fdb6     r17's flow from a clean clone            sign-off     -1.932      -6.314   passes     682       176 (DRT)   48.5% placed
 r20    b5f13e4     ECO in two rounds, release run           sign-off     -0.094      -0.297   passes     682       176 (DRT)   48.5% placed
 r21    d54f922     trims on the complete tree (r17 place)   clock tree   +0.247      0        +0.145     not run   not run     not read
-r22    d54f922     shared SRAM tie nets, r21's tree         global rt.   -1.094      -        +0.132     652       not run     not read
+r22    d54f922     shared SRAM tie nets, r21's tree         global rt.   -1.094      -        +0.132     652       154 (DRT)   not read
+r23    a2d465d     r22's flow, release run                  sign-off     +0.059      0        +0.037     652       154 (DRT)   0.970 final
+r24    08e9c40     SRAM pins on met3 tracks                 detail rt.   +0.008      0        +0.110     0         24 (DRT)    not read
+r25    bb29c25     early registers delayed (r24 place)      clock tree   +0.042      0        +0.110     not run   not run     not read
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
@@ -39,7 +42,8 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r11_pin_tracks.rst``, ``r11_pin_access.rst``, ``r12_routability.rst``,
 ``r13_macro_heights.rst``, ``r14_clock_tree.rst``, ``r15_release.rst``,
 ``r16_release.rst``, ``r17_density.rst``, ``r19_release.rst``,
-``r20_release.rst``, ``r21_clock_balance.rst``, ``r22_global_route.rst``.
+``r20_release.rst``, ``r21_clock_balance.rst``, ``r22_global_route.rst``,
+``r23_release.rst``, ``r24_pin_tracks.rst`` (r24 and r25).
 
 Own checks
 ----------

@@ -97,7 +97,8 @@ at the clock-tree stage, so its delay cell was judged on placement
 parasitics that the routed wire does not keep. The routed-DEF check found
 18,671 of 29,564 clock trunk shapes below met3 and nothing on reserved
 tracks or met5. The scan shift, four-state and final floorplan checks
-passed.
+passed, and idle power read 5.943 mW against 86.119 mW at full load (6.9%,
+every one of 408,173 pins annotated from 6_final.spef; r20: 6.8%).
 
 Not done here: the SRAM pin heights and the early-register delays that
 followed this run (``runs/r24_pin_tracks.rst``) have not been through an ECO

@@ -13,50 +13,51 @@ banks. The configuration registers are on an APB port with its own clock.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of run r20 from its GDS, with the seven
+The picture shows the routed block of run r23 from its GDS, with the seven
 SRAM macros in red.
 
 ## Status
 
-The block is not signed off. Release 1.0 (tag `v1.0`) is the design of
-commit `b5f13e4` with the views and records of its release run r20:
-`make signoff` on a clean clone of that commit, run end to end without a
-stop (`runs/r20_release.rst`). It gave SIGNOFF FAIL with 21 checks passed.
-The check rebuilt failed because the committed views were still those of
-r17. The views of r20 were then written by `make handoff RUN=r20` from the
-same database and committed. The checks that miss are slack (setup only),
-clocks (one port register), electrical, antenna, routing, drc and lvs, each
-in `signoff/pending`. Of the own checks the scan shift, the four-state
-simulation, the floorplan check and the idle-power check pass on the final
-database, and the routed-DEF check and the clock report fail. Run r19, the
-flow of r17 from a clean clone of commit `0e1fdb6`, reproduced r17 exactly
-(`runs/r19_release.rst`).
+The block is not signed off. Run r23 is `RUN=r23 make signoff` on a clean
+clone of commit `a2d465d`, run end to end without a stop
+(`runs/r23_release.rst`). It gave SIGNOFF FAIL with 21 checks passed. Setup
+and hold now pass in both modes at every corner, the clock check passes
+(port skew and clock pin slew) and LVS passes. Those three checks failed
+only on their pending rows, which are removed. The crossings check failed on
+the chain end that placement moved (review row D23, fixed by `dccd545` and
+passed on r23's netlist alone), and rebuilt failed because the committed
+views were r20's. The views of r23 are now committed in `handoff/`. The
+checks still open are electrical, antenna, routing and drc, each in
+`signoff/pending`. Of the own checks the scan shift, the four-state
+simulation, the final floorplan check and the idle-power check pass, and
+the routed-DEF check and the clock report fail. Release 1.0 (tag `v1.0`) remains the design of
+`b5f13e4` with the records of r20.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | -0.094 ns, 5 of 25,714 endpoints, TNS -0.297 ns, extracted (r17: -1.932 ns) | r20 sign-off |
-| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.050 ns) | r20 sign-off |
-| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r20 |
+| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | +0.059 ns, extracted (r20: -0.094 ns) | r23 sign-off |
+| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.037 ns, shift at ff) | r23 sign-off |
+| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r23 |
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
-| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die, 48.5% after placement | r20 floorplan check, r20 |
-| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r20 sign-off |
-| clock skew | at most 0.6 ns | 1.261 ns at ss, 0.571 ns at ff (clk); pclk 0.693 ns at ss | r20, `scripts/clock_report.tcl` on the final database |
-| clock insertion delay | at most 3.5 ns | 4.236 ns at ss, 1.732 ns at ff | r20, same |
-| clk port skew and clock pin slew | sign-off clocks check | port skew 0.857 ns against 0.5 ns at 1 of 101 port registers (core reset synchronizer) | r20 sign-off |
-| idle standard-cell power | at most 15% of full load | 6.8% (5.838 mW idle, 86.115 mW full load, tt_025C_1v80, 6_final.spef, every pin annotated) | r20, `scripts/idle_power.sh -s` on the final netlist |
-| static IR drop | 3% per rail | 1.01% VDD, 0.99% VSS, 6 mW per SRAM | r20 sign-off |
-| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, 1,337 or 1,338 a chain) | r20, `scripts/scan_shift.sh` |
-| global route | no overflow | 682 units, mostly met4 (549) | r20 |
-| detailed route, DRC, LVS | none | 176 router markers after the main route, 522 after the ECO, all at SRAM pin faces; DRC 98 results (m4.1 90, m4.2 4, m3.2 4); LVS 1 short (forward-metric RAM 1 addr1[6] with addr1[7]) | r20 |
-| antennas | none | 4 nets, all met4 at metric bank 1 data inputs (r17: 9) | r20 sign-off |
-| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 247 pins at ss (r17: 427), capacitance at 1 pin (history RAM dout1[27], 28.89 fF against 27.56 fF) | r20 sign-off |
+| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die, 48.5% after placement | floorplan check, r23 |
+| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r23 sign-off |
+| clock skew | at most 0.6 ns | 0.745 ns at ss, 0.329 ns at ff (clk); pclk 0.688 ns at ss | r23, `scripts/clock_report.tcl` on the final database |
+| clock insertion delay | at most 3.5 ns | 4.164 ns at ss, 1.645 ns at ff | r23, same |
+| clk port skew and clock pin slew | sign-off clocks check | passes: port skew 0.245 ns at ss against 0.5 ns, clock pin slew 108 ps at tt against 150 ps | r23 sign-off |
+| idle standard-cell power | at most 15% of full load | 6.9% (5.943 mW idle, 86.119 mW full load, tt_025C_1v80, 6_final.spef, every pin annotated) | r23, `scripts/idle_power.sh -s` on the final netlist |
+| static IR drop | 3% per rail | 1.01% VDD, 1.00% VSS, 6 mW per SRAM | r23 sign-off |
+| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, 1,337 or 1,338 a chain) | r23, `scripts/scan_shift.sh` |
+| global route | no overflow | 652 units with `-allow_congestion` (r23); none with the SRAM pins on met3 tracks (r24, not signed off) | r23, r24 |
+| detailed route, DRC, LVS | none | 154 router markers after the main route, 152 distinct after the ECO, all at SRAM pin faces (r24: 24 after the main route); DRC 95 results (m4.1 88, m4.2 4, m3.2 3); LVS passes | r23, r24 |
+| antennas | none | 4 nets, at metric bank 1 din0[5] and bank 3 addr0[2] among them | r23 sign-off |
+| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 209 pins at ss (65 diode pins, 57 buffer inputs, 35 SCE pins, 52 others), capacitance at 2 pins (a repair buffer and the history RAM's dout1[21], 29.78 fF against 27.56 fF) | r23 sign-off |
 
 Flow figures come from the runs in `runs/runs.rst`, each with its commit.
 They are estimates from placement or global-route parasitics, and the SRAMs
 have typical-only timing views. Slack marked sign-off is from extracted
 parasitics with the SRAMs' typical views, so it is an estimate too. The
-bench and mutant figures are from the sign-off of r20 and from CI.
+bench and mutant figures are from the sign-off of r23 and from CI.
 
 The design is flat, so the timing that `signoff` reports for `cpm_detector`
 is the flat timing of the block.
@@ -67,43 +68,48 @@ table (`doc/design_review.rst`), the verification notes
 (`doc/verification.rst`), the bit-true model (`model/`), the RTL (`rtl/`,
 LANES = 3), the testbench (`tb/`, eleven runs, all passing), the mode
 constraints (`constraints/`), the flow scripts for every stage (`flow/`),
-and the hand-off views of r20 (`handoff/`, `doc/integration.rst`), written
-from a database that is not signed off. In r20 the sign-off checks design,
-bench, size, coverage, structure, placement, mutants, crossings, grid,
-macros, equiv, parasitics, corners, gatesim, constrained, exceptions, sdc,
-power, rtl, ir and goals passed on the routed design.
+and the hand-off views of r23 (`handoff/`, `doc/integration.rst`), written
+from a database that is not signed off. In r23 the sign-off checks lock,
+design, bench, size, coverage, structure, placement, mutants, grid, macros,
+equiv, parasitics, corners, gatesim, constrained, exceptions, sdc, power,
+rtl, ir and goals passed on the routed design, and slack, clocks and lvs
+passed in every item.
 
 Open, by class:
-- timing: setup at ss (-0.094 ns on 5 endpoints after the ECO's second
-  round), clock skew (1.261 ns), insertion delay (4.236 ns) and the port
-  skew of the core reset synchronizer (0.857 ns);
-- electrical: 247 slew results at ss, not sorted by cause, one capacitance
-  result at a history RAM output, and 4 antenna nets;
-- layout: global-route overflow (682), the detailed-route markers and
-  routing-check shorts at the SRAM pin faces (review row D6), and clock trunk
-  shapes below met3 (18,836 of 29,686);
-- decks: DRC and LVS at the SRAM pin faces.
+- timing: clock skew (0.745 ns at ss) and insertion delay (4.164 ns), with
+  the clk trunks still partly on met2 (18,671 of 29,564 trunk shapes below
+  met3 in the routed DEF), where the detailed router leaves the met4 guides
+  that the global router gives them;
+- electrical: 209 slew results at ss, 2 capacitance results, and scan_in[4]
+  and scan_in[7] with no buffer at the port;
+- antennas: 4 nets;
+- layout and decks: the routing-check results (92 met4 shorts, 44
+  NS_Metal, 12 spacing) and the 95 DRC results at the SRAM pin faces
+  (review rows D6 and D24), and the global-route overflow of 652 units;
+- verification: three mutants survive the bench (`read0_issued` of metric
+  bank 3 and forward-metric RAM 0 stuck at 1, `u_metric_queue.busy` never
+  reset).
 
 A release run names itself in the views' headers only when started as
-`RUN=rNN make signoff`; r19 and r20 were started without it, so their views
-said `run base` and r20's were written again with `RUN=r20`.
+`RUN=rNN make signoff`.
 
-### After release 1.0
+### After run r23
 
-Two flow changes follow the release and have been taken only to global
-route, so the figures above do not show them:
+Three flow changes follow r23 and have been taken only to the main detailed
+route or the clock tree, so the figures above do not show them
+(`runs/r24_pin_tracks.rst`):
 
-- commit `6be58c5`: the tied pins on one face of each SRAM share one tie
-  cell for each value, against the LVS short between two tie nets at
-  forward-metric RAM 1 (review row D21). In r22's main detailed route the
-  shared net still left 10 markers against the macro at those pins;
-- commit `d54f922`: the clock trims are chosen a second time on the
-  complete tree, and early port registers and SRAM clock pins get a delay
-  cell toward their mean (review rows D19 and D20). At the clock-tree stage
-  the clk skew fell from 1.408 to 0.612 ns at ss on r17's placement
-  (`runs/r21_clock_balance.rst`), and to 0.699 ns with global-route overflow
-  652 and setup +0.005 ns after repair in r22
-  (`runs/r22_global_route.rst`).
+- commit `08e9c40`: the banks and forward-metric RAMs stand 0.15 um off
+  the core edges, at the heights that put every met4 pin centre on a met3
+  track (review row D24). A clipped route of two faces fell from 67 markers
+  to 2, and in r24 the global route ended with no overflow and the main
+  detailed route with 24 markers (r23: 652 and 154);
+- commit `bb29c25`: registers that lead their clock's latest sink by more
+  than 0.55 ns at ss get a delay cell toward the mean. At the clock-tree
+  stage of r24 and r25 the skew at ss is 0.557 ns on clk and 0.130 ns on
+  pclk;
+- commit `0714cdb`: the ECO prints its distinct router markers (review row
+  D22).
 
 ## RTL freeze
 

@@ -90,5 +90,29 @@ guide from y 20.7 to 738.3 um at x 1,414.5 to 1,421.4 um, and the detailed
 router laid 220.8 um of that trunk on met2 inside it, so the layer rule is
 lost in the detailed route, not in the guides.
 
-Not run: the ECO, fill, the layout check and the sign-off of r24, so the
-DRC, LVS and antenna results at the new heights are not known.
+ECO
+---
+
+The ECO of ``0714cdb`` then ran its two rounds on r24's routed database at
+six threads:
+
+==============================  ======================  ======================
+ECO                             round 1                 round 2
+==============================  ======================  ======================
+setup on the extraction         -0.623 ns, TNS -1.859   -0.868 ns, TNS -18.430
+hold on the extraction          -0.301 ns               +0.047 ns
+buffers inserted                61 (5 for hold)         11
+shift-mode delay cells          8                       1
+nets routed again               1,088                   208
+diodes in the antenna rounds    706, 188                71, 50
+distinct router markers         13                      11
+antenna nets left               10                      4
+==============================  ======================  ======================
+
+Round 2 started further from closure than in r23 (-0.010 ns), so setup at
+sign-off on these heights is not known to pass. Its result was not
+extracted, and the closing report on placement parasitics (+0.561 ns) is
+no sign-off figure.
+
+Not run: fill, the layout check and the sign-off of r24, so the DRC, LVS,
+setup and electrical results at the new heights are not known.

@@ -102,8 +102,10 @@ route or the clock tree, so the figures above do not show them
 - commit `08e9c40`: the banks and forward-metric RAMs stand 0.15 um off
   the core edges, at the heights that put every met4 pin centre on a met3
   track (review row D24). A clipped route of two faces fell from 67 markers
-  to 2, and in r24 the global route ended with no overflow and the main
-  detailed route with 24 markers (r23: 652 and 154);
+  to 2, and in r24 the global route ended with no overflow, the main
+  detailed route with 24 markers and the two ECO rounds with 11 markers
+  and 4 antenna nets (r23: 652, 154, 152 and 4). The second ECO round
+  started from -0.868 ns on its extraction (r23: -0.010 ns);
 - commit `bb29c25`: registers that lead their clock's latest sink by more
   than 0.55 ns at ss get a delay cell toward the mean. At the clock-tree
   stage of r24 and r25 the skew at ss is 0.557 ns on clk and 0.130 ns on

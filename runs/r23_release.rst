@@ -93,8 +93,9 @@ The clock report on the final database with 6_final.spef::
 The clk skew fell from 1.261 to 0.745 ns at ss and from 0.571 to 0.329 ns
 at ff, with the insertion delay at 4.164 ns. Forward-metric RAM 0's clock
 pin is now the earliest sink, 0.408 ns before the mean, against 0.043 ns
-at the clock-tree stage, so its delay cell was judged on placement
-parasitics that the routed wire does not keep. The routed-DEF check found
+at the clock-tree stage, where it was too close to the mean for a delay
+cell, so the placement parasitics of that stage did not foresee its routed
+wire. The routed-DEF check found
 18,671 of 29,564 clock trunk shapes below met3 and nothing on reserved
 tracks or met5. The scan shift, four-state and final floorplan checks
 passed, and idle power read 5.943 mW against 86.119 mW at full load (6.9%,

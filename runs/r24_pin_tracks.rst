@@ -78,8 +78,8 @@ The 24 markers of r24 are 13 Metal Spacing results on met4 at the west
 faces of metric banks 3 and 1 (x 1,620.7 um) and 11 NS_Metal results on the
 face lines of six macros, four on tied-pin nets (``net36`` at
 forward-metric RAM 1 among them) and three on SRAM clock nets. The detailed
-route's pass counts were 57,183, 27,077, 2,877, 250, 90, 33, 21, 19 and 24
-at the end.
+route's counts fell from 57,183 after the first pass to 19 after the
+twelfth and ended at 24 after the twentieth.
 
 The routed-DEF check on r24's main route found 19,222 of 30,215 clock trunk
 shapes below met3 (r23 after its ECO: 18,671 of 29,564). The longest lie in

@@ -28,7 +28,8 @@ the chain end that placement moved (review row D23, fixed by `dccd545` and
 passed on r23's netlist alone), and rebuilt failed because the committed
 views were r20's. The views of r23 are now committed in `handoff/`. The
 checks still open are electrical, antenna, routing and drc, each in
-`signoff/pending`. Of the own checks the scan shift, the four-state
+`signoff/pending`, and rebuilt stands there too, since the flow changes
+after r23 make a run of a later commit write other views. Of the own checks the scan shift, the four-state
 simulation, the final floorplan check and the idle-power check pass, and
 the routed-DEF check and the clock report fail. Release 1.0 (tag `v1.0`) remains the design of
 `b5f13e4` with the records of r20.

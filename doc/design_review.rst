@@ -5,7 +5,7 @@ The plan was reviewed for faults in ordinary operation, at limits, under
 errors and across mode changes, and against its budgets. Each row gives the
 failing case, its severity, the fix taken and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan before any design work.
-Rows S1 and S2 come from a second review of the plan. Rows D1 to D27 are
+Rows S1 and S2 come from a second review of the plan. Rows D1 to D28 are
 faults found in the design since.
 
 Plan review
@@ -264,5 +264,10 @@ Faults found since
    * - D27
      - serious
      - The global router puts some clk launch trunks on met2 and met1 despite the clock layer range met3 to met4 (clknet_clock_launch_4828: 1,159 um of met2 guide, a 1,049.92 um met2 segment after routing; clknet_clock_launch_1015: 870 um of met1 guide along the south edge). A fresh global route of r26's clock-tree database gives the same guides.
-     - Open. The router's layer assignment keeps the range: a global route of the same database with no extra iterations puts these trunks on met3 and met4 alone, with 13,670 units of overflow. The extra iterations that remove the overflow reroute the clock nets on every layer. A fix has to keep the clock nets' first routes through those iterations.
-     - Routed-DEF check of r26 (19,440 of 30,248 trunk shapes below met3); global routes of r26's 4_cts.odb with 30 and with 0 extra iterations (runs/r26_release.rst).
+     - Open. The router's layer assignment keeps the range: a global route of the same database with no extra iterations puts these trunks on met3 and met4 alone, with 13,670 units of overflow. The extra iterations that remove the overflow reroute the clock nets on every layer, and do so even with the trunks routed alone. Taking the trunk guides of the route without iterations (r30) failed, because they cross SRAM macros: 419 router markers against 31.
+     - Routed-DEF check of r26 (19,440 of 30,248 trunk shapes below met3); global routes of r26's 4_cts.odb with 30 and with 0 extra iterations (runs/r26_release.rst); trial r30 (runs/r30_clock_trunk_guides.rst).
+   * - D28
+     - moderate
+     - The ECO's electrical repair judges a net by its Steiner tree, which reads short of the routed wire, and never saw test_mode, which case analysis holds constant in both modes. After two rounds in r28, 277 instance pins on 33 nets stood over the 1.0 ns slew limit on the extraction, 24 of those nets within 0.12 ns of it, and test_mode at 1.21 ns.
+     - The repair works to 10% slew and capacitance margins with test_mode's case value lifted, and a signal net still over a limit on the extraction gets a stronger driver, which also routes it again.
+     - Trial r31 on r26's routed database: 121 instance pins on 14 nets, worst 1.97 ns on a net detoured in the main route, setup +0.047 ns, no capacitance violation (runs/r31_eco_electrical.rst). Sign-off not yet run.

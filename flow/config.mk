@@ -119,4 +119,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export ECO_CORNERS = slow typ fast
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
 export ECO_ANTENNA_ROUNDS = 2

@@ -46,12 +46,54 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # functional repair
-# scan_en loses its case value for the electrical repair alone, as in the
-# clock-tree stage, since the gate copies and scan flops on its nets are
-# timed in shift mode.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# scan_en and test_mode lose their case values for the electrical repair
+# alone, as scan_en does in the clock-tree stage, since the gate copies, scan
+# flops and test muxes on their nets are timed in shift mode. The repair
+# judges a net that it buffers by its Steiner tree, which reads short of the
+# extracted wire, so it works to margins (r28 left 24 nets between 1.00 and
+# 1.12 ns of slew).
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# nets over the limits on the extraction
+# A signal net that the repair left over a limit runs far beyond its Steiner
+# tree (net11294 in r28: 630 um of pins, 1.99 ns). Its driver takes the next
+# drive strength, which also sends the net to the global router again.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -format end
+set violators [sta::redirect_string_end]
+set resized {}
+foreach line [split $violators "\n"] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $resized [$inst getName]] || [string match *clk* $master]} continue
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} continue
+    set choice ""
+    foreach candidate [get_lib_cells */${base}_*] {
+      set candidate [get_name $candidate]
+      set size [lindex [split $candidate _] end]
+      if {$size <= $drive || ($choice ne "" && $size >= [lindex $choice 1])} continue
+      set allowed 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $candidate]} { set allowed 0 }
+      }
+      if {$allowed} { set choice [list $candidate $size] }
+    }
+    if {$choice ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
+      dict set resized [$inst getName] $master
+    }
+  }
+}
+utl::info FLW 987 "[dict size $resized] drivers of nets over the limits on the extraction take a stronger cell"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -462,6 +462,12 @@ padding on each side. Every fourth met4 track is blocked across the block
 outside the SRAMs. Clock nets from the root to the last buffer level route on
 met3 and met4.
 
+The global router keeps the clock layers on its first route but not in the
+iterations that remove overflow. So the detailed-route stage routes these
+trunk nets first on their own, lifts any long met1 or met2 guide of theirs to
+met3 or met4, and routes the other nets with one track held under each trunk
+guide before the trunk guides are put back.
+
 Pin access is the only wiring below met3 that a clock net from the root to
 the last buffer level may have. At a li1 pin it is an mcon within the pin's
 bounding box, a via1 on the mcon or joined to it by at most 0.23 um of met1,

@@ -107,6 +107,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # 63, every marker at a turned SRAM's met4 pin (review row D6), so passes
 # beyond 20 only cost time.
 export DETAILED_ROUTE_END_ITERATION = 20
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_HOME)/flow/scripts/detail_route.tcl
 # Each round of antenna repair after detailed routing added about 800 diodes
 # and about 550 violations (559, 1,110, 1,672, 2,231 after rounds 0 to 3), so
 # the repair after global routing stands alone and the sign-off antenna check

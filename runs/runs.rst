@@ -37,8 +37,10 @@ r25    bb29c25     early registers delayed (r24 place)      clock tree   +0.042 
 r26    c4ee2c6     chains end on clk flops, release run     sign-off     -1.275      -26.95   +0.074     0         31 (DRT)    0.972 final
 r27    c4ee2c6     trim choice trials (r26 place)           clock tree   +0.027      0        +0.104     not run   not run     not read
 r28    c4ee2c6     ECO capacity released (r26 route)        ECO          +0.134 ext  0        +0.070     not run   30 (DRT)    not read
+r29    b7b9020     ECO capacity released, release run       sign-off     +0.131      0        +0.068     0         31 (DRT)    0.971 final
 r30    b7b9020     trunk guides without iterations (r26)    detail rt.   not read    -        -          0         419 (DRT)   not read
 r31    b7b9020     ECO to margins, on extraction (r26)      ECO          +0.047 ext  0        +0.089     not run   11 (DRT)    not read
+r32    238393e     trunks routed first, lifted (r26 route)  detail rt.   not read    -        -          0         32 (DRT)    not read
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
@@ -50,7 +52,8 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r20_release.rst``, ``r21_clock_balance.rst``, ``r22_global_route.rst``,
 ``r23_release.rst``, ``r24_pin_tracks.rst`` (r24 and r25),
 ``r26_release.rst``, ``r27_clock_balance.rst``, ``r28_eco_capacity.rst``,
-``r30_clock_trunk_guides.rst``, ``r31_eco_electrical.rst``.
+``r29_release.rst``, ``r30_clock_trunk_guides.rst``,
+``r31_eco_electrical.rst``, ``r32_clock_trunks.rst``.
 
 Own checks
 ----------

@@ -13,53 +13,59 @@ banks. The configuration registers are on an APB port with its own clock.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of run r26 from its GDS, with the seven
+The picture shows the routed block of run r29 from its GDS, with the seven
 SRAM macros in red.
 
 ## Status
 
-The block is not signed off. Run r26 is `RUN=r26 make signoff` on a clean
-clone of commit `c4ee2c6`, run end to end without a stop
-(`runs/r26_release.rst`). It gave SIGNOFF FAIL with 24 checks passed (r23:
-21). The SRAM pins on met3 tracks removed every met4 short and met3 result
-at the SRAM faces, no antenna net is left, the global route ended with no
-overflow, and the crossings check passes with every scan chain ending on a
-clk flip-flop. Setup failed at -1.275 ns, because the ECO's incremental
-global route sent a few rerouted nets round the band (review row D25). The
-antenna check failed only on its pending row, which is removed. Routing,
-drc and electrical stay open in `signoff/pending`, and rebuilt compared the
-views of r23, which are replaced by r26's. Of the own checks the scan
+The block is not signed off. Run r29 is `RUN=r29 make signoff` on a clean
+clone of commit `b7b9020`, run end to end without a stop
+(`runs/r29_release.rst`). It gave SIGNOFF FAIL with 24 checks passed. Setup
+closes at +0.131 ns at ss, now that the ECO's incremental routes may use
+the main route's spare capacity (review row D25), so the slack check failed
+only on its pending row, which is removed. The antenna check failed on two
+nets at history RAM data pins that already carry diodes, and routing, drc,
+electrical and rebuilt stay open in `signoff/pending`. Rebuilt compared the
+views of r26, which are replaced by r29's. Of the own checks the scan
 shift, the four-state simulation, the final floorplan check and the
 idle-power check pass, and the routed-DEF check and the clock report fail.
-Commit `25c05c8` changes the ECO after r26 (trial r28), so the views and
-figures here are r26's until a release run of a later commit. Release 1.0
-(tag `v1.0`) remains the design of `b5f13e4` with the records of r20.
+
+Two changes came after r29 and have not yet been through a release run, so
+the views and figures here are r29's. Commit `238393e` makes the ECO repair
+to slew and capacitance margins and give a stronger driver to each net
+still over a limit on the extraction (trial r31: 121 slew pins on 14 nets
+against 277 on 33, `runs/r31_eco_electrical.rst`). The following commit
+routes the clock trunks first in the detailed-route stage, which took the
+longest trunk segment on met2 from 1,049.92 um to 183.60 um and the clk
+skew at ss after the main route from 1.062 ns to 0.657 ns (trial r32,
+`runs/r32_clock_trunks.rst`). Release 1.0 (tag `v1.0`) remains the design
+of `b5f13e4` with the records of r20.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | -1.275 ns on 31 endpoints, extracted (r23: +0.059 ns) | r26 sign-off |
-| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.074 ns) | r26 sign-off |
-| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r26 |
+| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | +0.131 ns, extracted | r29 sign-off |
+| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.068 ns) | r29 sign-off |
+| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r29 |
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
-| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die, 48.5% after placement | floorplan check, r26 |
-| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r26 sign-off |
-| clock skew | at most 0.6 ns | 0.811 ns at ss, 0.486 ns at ff (clk); pclk 0.130 ns at ss; 0.556 ns at ss after the tree | r26, `scripts/clock_report.tcl` on the final database |
-| clock insertion delay | at most 3.5 ns | 4.173 ns at ss, 1.762 ns at ff | r26, same |
-| clk port skew and clock pin slew | sign-off clocks check | passes: port skew 0.384 ns at ss against 0.5 ns, clock pin slew 103 ps at tt against 150 ps | r26 sign-off |
-| idle standard-cell power | at most 15% of full load | 6.9% (5.971 mW idle, 86.888 mW full load, tt_025C_1v80, 6_final.spef, every pin annotated) | r26, `scripts/idle_power.sh -s` on the final netlist |
-| static IR drop | 3% per rail | 0.98% VDD, 0.97% VSS, 6 mW per SRAM | r26 sign-off |
-| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, lags spread by one) | r26, `scripts/scan_shift.sh` |
-| global route | no overflow | none in the main route; the incremental routes after repair finish with congestion, so `-allow_congestion` stays | r26 |
-| detailed route, DRC, LVS | none | 31 router markers after the main route, 30 distinct after the ECO; routing check 16 met4 spacing and 11 NS_Metal results, DRC 22 m4.1 and 4 m4.2, all at SRAM faces; LVS passes | r26 sign-off |
-| antennas | none | passes | r26 sign-off |
-| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 440 pins at ss (worst 7.47 ns on a detoured scan_en branch), capacitance at 1 pin (277.6 fF on a detoured net) | r26 sign-off |
+| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die, 48.5% after placement | floorplan check, r29 |
+| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r29 sign-off |
+| clock skew | at most 0.6 ns | 0.803 ns at ss, 0.471 ns at ff (clk); pclk 0.130 ns at ss; 0.556 ns at ss after the tree | r29, `scripts/clock_report.tcl` on the final database |
+| clock insertion delay | at most 3.5 ns | 4.170 ns at ss, 1.753 ns at ff | r29, same |
+| clk port skew and clock pin slew | sign-off clocks check | passes: port skew 0.360 ns at ss against 0.5 ns, clock pin slew 103 ps at tt against 150 ps | r29 sign-off |
+| idle standard-cell power | at most 15% of full load | 6.9% (5.967 mW idle, 86.773 mW full load, tt_025C_1v80, 6_final.spef, every pin annotated) | r29, `scripts/idle_power.sh -s` on the final netlist |
+| static IR drop | 3% per rail | 0.98% VDD, 0.97% VSS, 6 mW per SRAM | r29 sign-off |
+| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, lags spread by one) | r29, `scripts/scan_shift.sh` |
+| global route | no overflow | none in the main route; the incremental routes after repair finish with congestion, so `-allow_congestion` stays | r29 |
+| detailed route, DRC, LVS | none | 31 router markers after the main route, 30 distinct after the ECO; routing check 19 met4 spacing and 11 NS_Metal results, DRC 22 m4.1 and 5 m4.2, all at SRAM faces; LVS passes | r29 sign-off |
+| antennas | none | 2 nets at history RAM data pins, 0.8% and 2.8% over the ratio | r29 sign-off |
+| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 305 pins at ss (worst 1.989 ns on a net detoured in the main route), capacitance at 1 pin in each mode (28.39 fF on a forward-metric RAM read pin against 27.56 fF) | r29 sign-off |
 
 Flow figures come from the runs in `runs/runs.rst`, each with its commit.
 They are estimates from placement or global-route parasitics, and the SRAMs
 have typical-only timing views. Slack marked sign-off is from extracted
 parasitics with the SRAMs' typical views, so it is an estimate too. The
-bench and mutant figures are from the sign-off of r26 and from CI.
+bench and mutant figures are from the sign-off of r29 and from CI.
 
 The design is flat, so the timing that `signoff` reports for `cpm_detector`
 is the flat timing of the block.
@@ -70,33 +76,28 @@ table (`doc/design_review.rst`), the verification notes
 (`doc/verification.rst`), the bit-true model (`model/`), the RTL (`rtl/`,
 LANES = 3), the testbench (`tb/`, eleven runs, all passing), the mode
 constraints (`constraints/`), the flow scripts for every stage (`flow/`),
-and the hand-off views of r26 (`handoff/`, `doc/integration.rst`), written
-from a database that is not signed off. In r26 the sign-off checks lock,
+and the hand-off views of r29 (`handoff/`, `doc/integration.rst`), written
+from a database that is not signed off. In r29 the sign-off checks lock,
 design, size, bench, coverage, structure, placement, crossings, equiv,
 grid, parasitics, corners, power, macros, exceptions, clocks, sdc,
 constrained, ir, gatesim, mutants, rtl, lvs and goals passed on the routed
-design, and antenna passed in every item.
+design, and slack passed in every item.
 
 Open, by class:
-- timing: setup at ss (-1.275 ns), from nets that the ECO's incremental
-  global route sent round the band (review row D25). The ECO now releases
-  the main route's spare capacity to its incremental routes (commit
-  `25c05c8`). In trial r28 on r26's routed database the first round ended
-  at -0.044 ns against -2.187 ns, and the second at +0.134 ns with 279 slew
-  pins and no capacitance result, read on the project's extraction
-  (`runs/r28_eco_capacity.rst`). No release run has taken it through the
-  sign-off yet;
-- clocks: skew (0.811 ns at ss) and insertion delay (4.173 ns). The global
-  router's extra iterations that remove overflow move some launch trunks
-  onto met2 and met1 despite the clock layer range (review row D27, 19,440
-  of 30,248 trunk shapes below met3), and the
-  trim choice reads its trials 0.12 ns early (review row D26, trials in
-  `runs/r27_clock_balance.rst`);
-- electrical: 440 slew results and 1 capacitance result at ss, the worst
-  on the detoured nets;
-- layout and decks: 16 met4 spacing results at metric bank 3's west face
-  and 11 NS_Metal results on the SRAM face lines, with the
-  DRC results at the same places (review row D24);
+- clocks: skew (0.803 ns at ss) and insertion delay (4.170 ns). The global
+  router's extra iterations that remove overflow move launch trunks onto
+  met2 and met1 despite the clock layer range (review row D27, 19,398 of
+  30,206 trunk shapes below met3 in r29). Routing the trunks first (trial
+  r32) removes the long segments, while short ones from the detailed router
+  remain. The trim choice reads its trials 0.12 ns early (review row D26,
+  trials in `runs/r27_clock_balance.rst`);
+- electrical: 305 slew results and one capacitance result in each mode at
+  ss (review row D28, trial r31 for the change after r29);
+- antennas: two nets at the history RAM's west-face data pins, which carry
+  diodes already and to which the repair adds none;
+- layout and decks: 19 met4 spacing results at metric bank 3's west face
+  and 11 NS_Metal results on the SRAM face lines, with the DRC results at
+  the same places (review row D24);
 - verification: three mutants survive the bench (`read0_issued` of metric
   bank 3 and forward-metric RAM 0 stuck at 1, `u_metric_queue.busy` never
   reset), each equivalent at the ports for the reason in

@@ -51,11 +51,10 @@ The 32 markers lie on SRAM face lines (x 418, 815, 984, 1,400, 1,621,
 2,453 and 2,850 um), 19 met4 spacing and 13 NS_Metal results, as in r26.
 The long trunk segments on met2 and met1 are gone, and the skew at ss falls
 by 0.4 ns at this stage. The count of trunk shapes below met3 hardly
-changes, so most of those shapes are short: the routed DEF still holds
-segments of 80 to 215 um on met2 and met1, in the launch trunks at the
-south edge and in the south logic column, and the remainder are local
-wiring of the router beyond the pin access that the specification allows.
-That part of row D27 stays open.
+changes. The ten longest that the check lists run from 81.60 to 215.28 um on
+met2 and met1, in launch trunks at the south edge and in the south logic
+column, and the rest of the 18,994 shapes were not broken down by length or
+cause in this trial. That part of row D27 stays open.
 
 Not run on this database: the ECO, the final stage and the sign-off. The
 change is committed for the next release run.

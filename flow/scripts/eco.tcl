@@ -50,7 +50,7 @@ global_route -start_incremental
 # alone, as scan_en does in the clock-tree stage, since the gate copies, scan
 # flops and test muxes on their nets are timed in shift mode. The repair
 # judges a net that it buffers by its Steiner tree, which reads short of the
-# extracted wire, so it works to margins (r28 left 24 nets between 1.00 and
+# extracted wire, so it works to margins (r28 left 22 nets between 1.00 and
 # 1.12 ns of slew).
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)

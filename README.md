@@ -88,7 +88,7 @@ Open, by class:
   router's extra iterations that remove overflow move launch trunks onto
   met2 and met1 despite the clock layer range (review row D27, 19,398 of
   30,206 trunk shapes below met3 in r29). Routing the trunks first (trial
-  r32) removes the long segments, while short ones from the detailed router
+  r32) cut the longest segment to 215.28 um, but 18,994 shapes below met3
   remain. The trim choice reads its trials 0.12 ns early (review row D26,
   trials in `runs/r27_clock_balance.rst`);
 - electrical: 305 slew results and one capacitance result in each mode at

@@ -5,7 +5,7 @@ The plan was reviewed for faults in ordinary operation, at limits, under
 errors and across mode changes, and against its budgets. Each row gives the
 failing case, its severity, the fix taken and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan before any design work.
-Rows S1 and S2 come from a second review of the plan. Rows D1 to D28 are
+Rows S1 and S2 come from a second review of the plan. Rows D1 to D30 are
 faults found in the design since.
 
 Plan review
@@ -271,3 +271,13 @@ Faults found since
      - The ECO's electrical repair judges a net by its Steiner tree, which reads short of the routed wire, and never saw test_mode, which case analysis holds constant in both modes. After two rounds in r28, 277 instance pins on 33 nets stood over the 1.0 ns slew limit on the extraction, 22 of those nets within 0.12 ns of it, and test_mode at 1.21 ns.
      - The repair works to 10% slew and capacitance margins with test_mode's case value lifted, and a signal net still over a limit on the extraction gets a stronger driver, which also routes it again.
      - Trial r31 on r26's routed database: 121 instance pins on 14 nets, worst 1.97 ns on a net detoured in the main route, setup +0.047 ns, no capacitance violation (runs/r31_eco_electrical.rst). Sign-off not yet run.
+   * - D29
+     - serious
+     - A long met4 run into an SRAM input pin, which has 0.06 um2 of gate, stays over the antenna ratio however many diodes it carries, since the kit's met4 rule allows at most 11,600 with any diode area. r29 failed on net13701 (43 diodes, 10,515 against 10,433) and net20688 at the history RAM's west face, and r33 on three other SRAM inputs. Buffering only the failing pins moved the failure to a neighbour that the incremental route changed (din0[2] from 22% to 102% of its limit).
+     - The ECO puts a buf_4 beside every SRAM input signal pin over half of its limit, read with the tool's own antenna check of the net, and beside every other pin over the ratio, then routes and checks again, up to three times. No diodes are added in that step.
+     - Trials r34 and r35 on r29's ECO output (runs/r34_antenna_buffers.rst): each buffered net passes. The selection (49 pins on r29's database) has not yet run through a route or the sign-off.
+   * - D30
+     - serious
+     - The four metric banks stand with their west faces 0.31 um from the edge of the next met4 track, under the 0.4 um that met4 needs beside a shape 3 um wide. The router leaves wires there in the congested column between the banks: every met4 spacing result of r26, r29 and r33 (16 to 19) and the m4.2 results at the same places.
+     - The power-grid stage blocks the met4 track beside any macro face closer than the spacing that the layer's table gives for the macro, one obstruction per face, four on this floorplan.
+     - Trial r36 on r33's global route: 7 router markers, all NS_Metal, against 32 with 19 met4 spacing (runs/r36_face_tracks.rst). Sign-off not yet run.

@@ -41,6 +41,10 @@ r29    b7b9020     ECO capacity released, release run       sign-off     +0.131 
 r30    b7b9020     trunk guides without iterations (r26)    detail rt.   not read    -        -          0         419 (DRT)   not read
 r31    b7b9020     ECO to margins, on extraction (r26)      ECO          +0.047 ext  0        +0.089     not run   11 (DRT)    not read
 r32    238393e     trunks routed first, lifted (r26 route)  detail rt.   not read    -        -          0         32 (DRT)    not read
+r33    ff9f593     trunks first, ECO on extraction          sign-off     -0.068      -0.068   +0.081     0         32 (DRT)    0.974 final
+r34    ff9f593     antenna buffers, diode round (r29)       ECO          not read    -        -          not run   30 (DRT)    not read
+r35    ff9f593     antenna buffers, check each round        ECO          not read    -        -          not run   30 (DRT)    not read
+r36    ff9f593     met4 tracks blocked at bank faces        detail rt.   not read    -        -          0         7 (DRT)     not read
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,

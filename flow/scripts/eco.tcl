@@ -12,8 +12,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # The nets of new buffers have no parasitics until the next round, so the
 # weakest buffers are kept out of the repair (r17: a clkbuf_1 wire buffer
-# drove 0.25 pF of its routed net).
-set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
+# drove 0.25 pF of its routed net; r31: clkbuf_2 wire buffers of the last
+# round drove 945 and 889 um of routed scan_en branch at 1.67 and 1.59 ns).
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_2}
 source $::env(PROJECT_HOME)/flow/scripts/global_route.tcl
 
 # incremental capacity
@@ -37,11 +38,15 @@ report_state
 # so that the electrical repair can size them. Locking the placed cells left
 # the new buffers no legal site beside their padded neighbours, so the
 # legalizer may move old cells too, and their nets are routed again.
-set before {}
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
 }
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+set before [cell_states]
 
 global_route -start_incremental
 
@@ -123,21 +128,25 @@ check_placement -verbose
 global_connect
 
 # nets of changed cells are routed again
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr changed
+proc unroute_changed_cells {before} {
+  set changed 0
+  set after [cell_states]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr changed
+      }
     }
   }
+  utl::info FLW 982 "$changed nets of new, resized or moved cells unrouted"
 }
-utl::info FLW 982 "$changed nets of new, resized or moved cells unrouted"
+unroute_changed_cells $before
 global_route -end_incremental
 # The pass limit of the main route applies here too. In r15 the ECO's route
 # reached 183 markers at pass 15 and rose past 600 after pass 40.
@@ -173,6 +182,7 @@ for {set round 0} {$round < $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas.log
+source $::env(PROJECT_HOME)/flow/scripts/eco_antenna_buffers.tcl
 
 # distinct router markers
 # Each detailed_route call of one session lists the markers of every earlier

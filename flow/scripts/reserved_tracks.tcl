@@ -30,3 +30,22 @@ for {set x $track_origin} {$x < [$die xMax]} {incr x [expr {4 * $track_step}]} {
   }
 }
 utl::info FLW 904 "$reserved obstructions on reserved met4 tracks, every fourth track from x [expr {$track_origin / double($dbu)}] um"
+
+# tracks beside the macro faces
+# The banks stand on the reserved-track grid with their west faces 0.31 um
+# from the next met4 wire, under the 0.4 um that a wide shape needs. The
+# router leaves wires there where the south column is congested (19 spacing
+# results on that track at metric bank 3 in r29), so such a track is blocked
+# along the face.
+set blocked 0
+foreach box $macro_boxes {
+  set spacing [$met4 findV55Spacing [expr {min([$box getDX], [$box getDY])}] [$box getDY]]
+  set west [expr {$track_origin + (([$box xMin] - $half_width - $track_origin) / $track_step) * $track_step}]
+  set east [expr {$track_origin + (([$box xMax] + $half_width - $track_origin + $track_step - 1) / $track_step) * $track_step}]
+  foreach {x gap} [list $west [expr {[$box xMin] - $west - $half_width}] $east [expr {$east - $half_width - [$box xMax]}]] {
+    if {$gap >= $spacing} continue
+    odb::dbObstruction_create $block $met4 [expr {$x - $half_width}] [$box yMin] [expr {$x + $half_width}] [$box yMax]
+    incr blocked
+  }
+}
+utl::info FLW 995 "$blocked met4 tracks blocked beside macro faces closer than the wide-metal spacing"

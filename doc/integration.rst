@@ -136,20 +136,21 @@ carry the insertion delay in their arcs with the source latency set to 0, so
 the chip adds only the latency up to the block's clock pins.
 
 The insertion delay that the chip must balance against, over every register
-and SRAM clock pin of the final database of run r29 with its SPEF
+and SRAM clock pin of the final database of run r33 with its SPEF
 (``scripts/clock_report.tcl``):
 
 =====  ============  ========  =========  ========  =========
 clock  corner        min (ns)  mean (ns)  max (ns)  skew (ns)
 =====  ============  ========  =========  ========  =========
-clk    ss_100C_1v60  3.367     3.768      4.170     0.803
-clk    ff_n40C_1v95  1.282     1.466      1.753     0.471
-pclk   ss_100C_1v60  2.493     2.586      2.623     0.130
-pclk   ff_n40C_1v95  0.918     0.946      0.961     0.044
+clk    ss_100C_1v60  3.503     3.802      4.117     0.614
+clk    ff_n40C_1v95  1.314     1.469      1.648     0.334
+pclk   ss_100C_1v60  2.484     2.580      2.623     0.138
+pclk   ff_n40C_1v95  0.914     0.944      0.962     0.048
 =====  ============  ========  =========  ========  =========
 
-The SRAM clock pins lie between 0.28 ns before and 0.11 ns after the clk mean
-at ss. Skew and insertion delay miss the block's limits (0.6 ns and 3.5 ns).
+The SRAM clock pins lie between 0.24 ns before and 0.10 ns after the clk mean
+at ss. Skew at ss and insertion delay miss the block's limits (0.6 ns and
+3.5 ns).
 
 Resets and first access
 -----------------------
@@ -201,19 +202,19 @@ the south core edge and one from the north edge. They end at the core edge,
 load                        figure
 ==========================  ==================================================
 SRAMs                       6 mW each, 42 mW for the seven
-standard cells, full load   86.773 mW at tt_025C_1v80, final netlist with
-                            its SPEF (run r29, scripts/idle_power.sh)
-standard cells, idle        5.967 mW (6.9%, limit 15%), same netlist
-static IR drop, VDD         0.98% (17.7 mV) worst, at metric bank 2's supply
+standard cells, full load   86.973 mW at tt_025C_1v80, final netlist with
+                            its SPEF (run r33, scripts/idle_power.sh)
+standard cells, idle        5.981 mW (6.9%, limit 15%), same netlist
+static IR drop, VDD         0.99% (17.8 mV) worst, at metric bank 2's supply
                             pins (1,192.7, 363.5 um), 76 source points
-static IR drop, VSS         0.97% (17.5 mV) worst, at metric bank 2's ground
+static IR drop, VSS         0.98% (17.6 mV) worst, at metric bank 2's ground
                             pins (1,192.7, 363.5 um), 76 source points
 ==========================  ==================================================
 
 The power figures replay the bench's workload into the final netlist, with
 the full-load window from 658.6 to 133,899.7 ns and the idle window (no
 burst, clocks running) from 156,476.2 to 176,476.2 ns, and the activity
-annotates all 408,594 pins. The IR figures are from the sign-off of run r29 with 6 mW per SRAM. The chip
+annotates all 409,316 pins. The IR figures are from the sign-off of run r33 with 6 mW per SRAM. The chip
 must hold its own share of the 3% limit on each rail above the block's pins.
 
 Reserved tracks and rules
@@ -289,16 +290,16 @@ ss_100C_1v60 and hold at ff_n40C_1v95.
 Open items
 ----------
 
-- Setup (+0.131 ns at ss), hold (+0.068 ns) and the port skews are met in
-  run r29. The clock skew and insertion delay above miss the block's
-  limits. The models carry the block's own slack at each
+- Setup misses by 0.068 ns at ss on one endpoint in run r33. Hold
+  (+0.081 ns) and the port skews are met. The clock skew at ss and the
+  insertion delay above miss the block's limits. The models carry the block's own slack at each
   corner.
 - The pins carry no antenna values (ANTENNAGATEAREA, ANTENNADIFFAREA) in the
   abstract, so the chip's antenna check sees no gate behind them.
-- The routed block keeps 30 routing-check results and 27 DRC results at
-  the SRAM pin faces and two antenna nets at history RAM data pins (run
-  r29). LVS passes. Slew exceeds 1 ns at 305 pins at ss, and one
-  forward-metric RAM read pin carries 28.39 fF against its 27.56 fF limit.
+- The routed block keeps 28 routing-check results and 25 DRC results at
+  the SRAM pin faces and three antenna nets at SRAM input pins (run r33).
+  LVS passes. Slew exceeds 1 ns at 214 pins at ss, and two wire buffers
+  on scan_en branches exceed their capacitance limit in shift.
 - The SRAM Liberty is typical at every corner, and the constraints derate its
   delays by 10% either way instead.
 - The port budgets name a register pin of the block (``-reference_pin``) and
@@ -310,14 +311,14 @@ Figures of the delivered run
 
 .. image:: abstract.png
 
-The abstract of r29 as written by ``make handoff``.
+The abstract of r33 as written by ``make handoff``.
 
 ====================================  ==============================================================
 item                                  value
 ====================================  ==============================================================
-run and commit                        r29, ``RUN=r29 make signoff`` from ``b7b9020``
-database                              6_final.odb of r29
-GDS size, raw and compressed          180,084,608 and 23,812,530 bytes
+run and commit                        r33, ``RUN=r33 make signoff`` from ``ff9f593``
+database                              6_final.odb of r33
+GDS size, raw and compressed          180,469,458 and 23,857,692 bytes
 signal pins, west, south, east        36, 103, 20
 met5 straps, VDD and VSS              38 and 38
 obstruction rectangles, met2 to met4  207, 59, 1,558

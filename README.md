@@ -13,59 +13,59 @@ banks. The configuration registers are on an APB port with its own clock.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of run r29 from its GDS, with the seven
+The picture shows the routed block of run r33 from its GDS, with the seven
 SRAM macros in red.
 
 ## Status
 
-The block is not signed off. Run r29 is `RUN=r29 make signoff` on a clean
-clone of commit `b7b9020`, run end to end without a stop
-(`runs/r29_release.rst`). It gave SIGNOFF FAIL with 24 checks passed. Setup
-closes at +0.131 ns at ss, now that the ECO's incremental routes may use
-the main route's spare capacity (review row D25), so the slack check failed
-only on its pending row, which is removed. The antenna check failed on two
-nets at history RAM data pins that already carry diodes, and routing, drc,
-electrical and rebuilt stay open in `signoff/pending`. Rebuilt compared the
-views of r26, which are replaced by r29's. Of the own checks the scan
-shift, the four-state simulation, the final floorplan check and the
-idle-power check pass, and the routed-DEF check and the clock report fail.
+The block is not signed off. Run r33 is `RUN=r33 make signoff` on a clean
+clone of commit `ff9f593`, run end to end without a stop
+(`runs/r33_release.rst`). It gave SIGNOFF FAIL with 24 checks passed. It is
+the first release run with the clock trunks routed first in the
+detailed-route stage, which took the clk skew at ss from 0.803 ns (r29) to
+0.614 ns, and with the ECO's repair to margins, which took the slew results
+at ss from 305 to 214 pins. Setup failed by 0.068 ns on one endpoint.
+Routing, antenna, drc, electrical and rebuilt stay open in
+`signoff/pending`. Rebuilt compared the views of r29, which are replaced by
+r33's. Of the own checks the scan shift, the four-state simulation, the
+final floorplan check and the idle-power check pass, and the routed-DEF
+check and the clock report fail.
 
-Two changes came after r29 and have not yet been through a release run, so
-the views and figures here are r29's. Commit `238393e` makes the ECO repair
-to slew and capacitance margins and give a stronger driver to each net
-still over a limit on the extraction (trial r31: 121 slew pins on 14 nets
-against 277 on 33, `runs/r31_eco_electrical.rst`). The following commit
-routes the clock trunks first in the detailed-route stage, which took the
-longest trunk segment on met2 from 1,049.92 um to 183.60 um and the clk
-skew at ss after the main route from 1.062 ns to 0.657 ns (trial r32,
-`runs/r32_clock_trunks.rst`). Release 1.0 (tag `v1.0`) remains the design
-of `b5f13e4` with the records of r20.
+Three changes came after r33 and have not yet been through a release run,
+so the views and figures here are r33's. The power-grid stage blocks the
+met4 track that stands 0.31 um from each bank's west face, under the
+wide-metal spacing (trial r36 on r33's global route: 7 router markers, none
+of them met4 spacing, against 32, `runs/r36_face_tracks.rst`). The ECO puts
+a buffer beside every SRAM input over half of its antenna limit (trials r34
+and r35, `runs/r34_antenna_buffers.rst`), and keeps buf_2 and clkbuf_2 out
+of its repair, as it already kept the smallest buffers. Release 1.0 (tag
+`v1.0`) remains the design of `b5f13e4` with the records of r20.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | +0.131 ns, extracted | r29 sign-off |
-| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.068 ns) | r29 sign-off |
-| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r29 |
+| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | -0.068 ns on one endpoint, extracted | r33 sign-off |
+| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.081 ns) | r33 sign-off |
+| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r33 |
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
-| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die, 48.5% after placement | floorplan check, r29 |
-| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r29 sign-off |
-| clock skew | at most 0.6 ns | 0.803 ns at ss, 0.471 ns at ff (clk); pclk 0.130 ns at ss; 0.556 ns at ss after the tree | r29, `scripts/clock_report.tcl` on the final database |
-| clock insertion delay | at most 3.5 ns | 4.170 ns at ss, 1.753 ns at ff | r29, same |
-| clk port skew and clock pin slew | sign-off clocks check | passes: port skew 0.360 ns at ss against 0.5 ns, clock pin slew 103 ps at tt against 150 ps | r29 sign-off |
-| idle standard-cell power | at most 15% of full load | 6.9% (5.967 mW idle, 86.773 mW full load, tt_025C_1v80, 6_final.spef, every pin annotated) | r29, `scripts/idle_power.sh -s` on the final netlist |
-| static IR drop | 3% per rail | 0.98% VDD, 0.97% VSS, 6 mW per SRAM | r29 sign-off |
-| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, lags spread by one) | r29, `scripts/scan_shift.sh` |
-| global route | no overflow | none in the main route; the incremental routes after repair finish with congestion, so `-allow_congestion` stays | r29 |
-| detailed route, DRC, LVS | none | 31 router markers after the main route, 30 distinct after the ECO; routing check 19 met4 spacing and 11 NS_Metal results, DRC 22 m4.1 and 5 m4.2, all at SRAM faces; LVS passes | r29 sign-off |
-| antennas | none | 2 nets at history RAM data pins, 0.8% and 2.8% over the ratio | r29 sign-off |
-| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 305 pins at ss (worst 1.989 ns on a net detoured in the main route), capacitance at 1 pin in each mode (28.39 fF on a forward-metric RAM read pin against 27.56 fF) | r29 sign-off |
+| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die, 48.5% after placement | floorplan check, r33 |
+| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r33 sign-off |
+| clock skew | at most 0.6 ns | 0.614 ns at ss, 0.334 ns at ff (clk); pclk 0.138 ns at ss; 0.556 ns at ss after the tree | r33, `scripts/clock_report.tcl` on the final database |
+| clock insertion delay | at most 3.5 ns | 4.117 ns at ss, 1.648 ns at ff | r33, same |
+| clk port skew and clock pin slew | sign-off clocks check | passes: port skew 0.434 ns at ss against 0.5 ns, clock pin slew 103 ps at tt against 150 ps | r33 sign-off |
+| idle standard-cell power | at most 15% of full load | 6.9% (5.981 mW idle, 86.973 mW full load, tt_025C_1v80, 6_final.spef, every pin annotated) | r33, `scripts/idle_power.sh -s` on the final netlist |
+| static IR drop | 3% per rail | 0.99% VDD, 0.98% VSS, 6 mW per SRAM | r33 sign-off |
+| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, lags spread by one) | r33, `scripts/scan_shift.sh` |
+| global route | no overflow | none in the main route; the incremental routes after repair finish with congestion, so `-allow_congestion` stays | r33 |
+| detailed route, DRC, LVS | none | 32 router markers after the main route; routing check 16 met4 spacing and 12 NS_Metal results, DRC 24 m4.1 and 1 m4.2, all at SRAM faces; LVS passes | r33 sign-off |
+| antennas | none | 3 nets at SRAM input pins, one at a history RAM data pin on met4 and two at metric bank 1 address pins on met3 | r33 sign-off |
+| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 214 pins at ss (worst 1.869 ns on a scan_en branch), capacitance at 2 pins in shift (218.2 fF on a wire buffer of the second ECO round against 181.3 fF) | r33 sign-off |
 
 Flow figures come from the runs in `runs/runs.rst`, each with its commit.
 They are estimates from placement or global-route parasitics, and the SRAMs
 have typical-only timing views. Slack marked sign-off is from extracted
 parasitics with the SRAMs' typical views, so it is an estimate too. The
-bench and mutant figures are from the sign-off of r29 and from CI.
+bench and mutant figures are from the sign-off of r33 and from CI.
 
 The design is flat, so the timing that `signoff` reports for `cpm_detector`
 is the flat timing of the block.
@@ -76,28 +76,28 @@ table (`doc/design_review.rst`), the verification notes
 (`doc/verification.rst`), the bit-true model (`model/`), the RTL (`rtl/`,
 LANES = 3), the testbench (`tb/`, eleven runs, all passing), the mode
 constraints (`constraints/`), the flow scripts for every stage (`flow/`),
-and the hand-off views of r29 (`handoff/`, `doc/integration.rst`), written
-from a database that is not signed off. In r29 the sign-off checks lock,
+and the hand-off views of r33 (`handoff/`, `doc/integration.rst`), written
+from a database that is not signed off. In r33 the sign-off checks lock,
 design, size, bench, coverage, structure, placement, crossings, equiv,
 grid, parasitics, corners, power, macros, exceptions, clocks, sdc,
 constrained, ir, gatesim, mutants, rtl, lvs and goals passed on the routed
-design, and slack passed in every item.
+design, and slack in 44 of its 45 items.
 
 Open, by class:
-- clocks: skew (0.803 ns at ss) and insertion delay (4.170 ns). The global
+- setup: -0.068 ns at ss on one endpoint in r33, where the project's own
+  extraction reads +0.157 ns; not yet read further;
+- clocks: skew (0.614 ns at ss) and insertion delay (4.117 ns). The global
   router's extra iterations that remove overflow move launch trunks onto
-  met2 and met1 despite the clock layer range (review row D27, 19,398 of
-  30,206 trunk shapes below met3 in r29). Routing the trunks first (trial
-  r32) cut the longest segment to 215.28 um, but 18,994 shapes below met3
-  remain. The trim choice reads its trials 0.12 ns early (review row D26,
-  trials in `runs/r27_clock_balance.rst`);
-- electrical: 305 slew results and one capacitance result in each mode at
-  ss (review row D28, trial r31 for the change after r29);
-- antennas: two nets at the history RAM's west-face data pins, which carry
-  diodes already and to which the repair adds none;
-- layout and decks: 19 met4 spacing results at metric bank 3's west face
-  and 11 NS_Metal results on the SRAM face lines, with the DRC results at
-  the same places (review row D24);
+  met2 and met1 despite the clock layer range (review row D27, 19,238 of
+  30,273 trunk shapes below met3 in r33, the longest 387.32 um on met1). The
+  trim choice reads its trials 0.12 ns early (review row D26, trials in
+  `runs/r27_clock_balance.rst`);
+- electrical: 214 slew results at ss and two capacitance results in shift,
+  on wire buffers of the ECO's second round (review row D28);
+- antennas: three nets at SRAM input pins (review row D29, change after r33);
+- layout and decks: 16 met4 spacing results at metric bank 1's west face
+  and 12 NS_Metal results on the SRAM face lines, with the DRC results at
+  the same places (review rows D24 and D30, change after r33);
 - verification: three mutants survive the bench (`read0_issued` of metric
   bank 3 and forward-metric RAM 0 stuck at 1, `u_metric_queue.busy` never
   reset), each equivalent at the ports for the reason in

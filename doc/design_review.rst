@@ -278,6 +278,6 @@ Faults found since
      - Trials r34 and r35 on r29's ECO output (runs/r34_antenna_buffers.rst): each buffered net passes. The selection (49 pins on r29's database) has not yet run through a route or the sign-off.
    * - D30
      - serious
-     - The four metric banks stand with their west faces 0.31 um from the edge of the next met4 track, under the 0.4 um that met4 needs beside a shape 3 um wide. The router leaves wires there in the congested column between the banks: every met4 spacing result of r26, r29 and r33 (16 to 19) and the m4.2 results at the same places.
+     - The four metric banks stand with their west faces 0.31 um from the edge of the next met4 track, under the 0.4 um that met4 needs beside a shape 3 um wide. The router leaves wires there in the congested column between the banks: all 16 met4 spacing results of r26, 16 of r29's 19 and 15 of r33's 16 stand at that gap, as does r33's one m4.2 result (1,620.85, 613.95 um).
      - The power-grid stage blocks the met4 track beside any macro face closer than the spacing that the layer's table gives for the macro, one obstruction per face, four on this floorplan.
      - Trial r36 on r33's global route: 7 router markers, all NS_Metal, against 32 with 19 met4 spacing (runs/r36_face_tracks.rst). Sign-off not yet run.

@@ -41,10 +41,13 @@ after the main route. The project's own clock report reads +0.157 ns of
 setup on its extraction of the same database, while the sign-off reads
 -0.068 ns. That path was not read further in this session.
 
-The two capacitance results in shift are wire buffers of the second ECO
-round on scan_en branches, the kind that trial r31 left at 1.67 and 1.59 ns.
+The two capacitance results in shift are clkbuf_2 wire buffers that the
+second ECO round inserted (absent from the first round's output), each
+driving SCE pins on a scan_en branch, the kind that trial r31 left at 1.67
+and 1.59 ns.
 No later round reads them on their routed wires. The spacing results moved
 from bank 3's west face to bank 1's, on the same track 0.31 um from the face
-(trial r36). The two antenna nets at bank 1 are nets that the ECO created.
+(trial r36). The two antenna nets at bank 1 are nets that the second ECO round created,
+each driven by one of its wire buffers.
 
 Not run: ``signoff run --release``, since the verdict is FAIL.

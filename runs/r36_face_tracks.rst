@@ -1,9 +1,11 @@
 r36: met4 tracks blocked beside the bank faces
 ==============================================
 
-Every met4 spacing result of r26, r29 and r33 lies between a bank's met4 and
-a wire on the track whose edge stands 0.31 um from the bank's west face
-(x 1,620.73 to 1,621.04 um). The met4 spacing table asks 0.4 um beside a
+Of the met4 spacing results at sign-off, all 16 of r26, 16 of r29's 19 and
+15 of r33's 16 lie between a bank's met4 and a wire on the track whose edge
+stands 0.31 um from the bank's west face (x 1,620.73 to 1,621.04 um). The
+other three of r29 are 0.065 um markers at x 1,620.975 um, and the other one
+of r33 is centred on that track. The met4 spacing table asks 0.4 um beside a
 shape 3 um wide or more, which the macro's met4 is. The four banks stand
 with their west faces at that gap, since their x is chosen for clearance
 from the reserved tracks. The forward-metric RAMs and the history RAM stand

@@ -34,8 +34,8 @@ utl::info FLW 904 "$reserved obstructions on reserved met4 tracks, every fourth 
 # tracks beside the macro faces
 # The banks stand on the reserved-track grid with their west faces 0.31 um
 # from the next met4 wire, under the 0.4 um that a wide shape needs. The
-# router leaves wires there where the south column is congested (19 spacing
-# results on that track at metric bank 3 in r29), so such a track is blocked
+# router leaves wires there where the south column is congested (16 of the
+# 19 spacing results at metric bank 3 in r29), so such a track is blocked
 # along the face.
 set blocked 0
 foreach box $macro_boxes {

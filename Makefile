@@ -89,7 +89,8 @@ eco-round:
 	$(ORFS) CORNERS="$(ECO_CORNERS)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)
 
 clock-report:
-	ODB=$(ODB) SDC=$(SDC) $(if $(SPEF),SPEF=$(SPEF)) $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
+	ODB=$(ODB) SDC=$(SDC) $(if $(SPEF),SPEF=$(SPEF)) $(if $(SPEF_SLOW),SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST)) \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report.log
 
 check-routed:
 	DEF=$(DEF) $(OPENROAD) scripts/check_routed.tcl 2>&1 | tee $(LOGS)/check_routed.log

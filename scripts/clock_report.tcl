@@ -4,7 +4,10 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SPEF_SLOW)]} {
+  read_spef -corner slow $::env(SPEF_SLOW)
+  read_spef -corner fast $::env(SPEF_FAST)
+} elseif {[info exists ::env(SPEF)]} {
   foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
 } else {
   estimate_parasitics -placement

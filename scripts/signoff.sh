@@ -43,11 +43,12 @@ step signoff run_signoff
 
 # own checks on the final database and netlist
 step routed make --no-print-directory check-routed DEF=$results/6_final.def
-step clock make --no-print-directory clock-report ODB=$results/6_final.odb SDC=$results/6_final.sdc SPEF=$results/6_final.spef
+step clock make --no-print-directory clock-report ODB=$results/6_final.odb SDC=$results/6_final.sdc \
+  SPEF_SLOW=build/handoff/cpm_detector_ss_100C_1v60.spef SPEF_FAST=build/handoff/cpm_detector_ff_n40C_1v95.spef
 step floorplan-final make --no-print-directory check-floorplan ODB=$results/6_final.odb LEGALIZED=1
 step scan bash scripts/scan_shift.sh $results/6_final.v
 step fourstate bash scripts/fourstate.sh $results/6_final.v
-step idle-power bash scripts/idle_power.sh -s $results/6_final.spef $results/6_final.odb
+step idle-power bash scripts/idle_power.sh -s build/handoff/cpm_detector_tt_025C_1v80.spef $results/6_final.odb
 
 echo "sign-off: $verdict"
 echo "failed: ${failures[*]:-none}"

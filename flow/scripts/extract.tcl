@@ -1,4 +1,5 @@
 read_db $::env(ECO_ODB)
+source $::env(PROJECT_HOME)/flow/scripts/cut_resistance.tcl
 
 # The sign-off extracts the slow corner with the kit's maximum RC rules and
 # the fast corner with its minimum ones, about 11% either side of nominal, so

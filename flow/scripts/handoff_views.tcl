@@ -267,6 +267,7 @@ if {$::env(HANDOFF_SPEF)} {
     if {[$net getWire] ne "NULL"} { incr routed }
   }
   if {!$routed} { utl::error FLW 973 "$::env(ODB) has no routed nets, so no SPEF can be extracted" }
+  source flow/scripts/cut_resistance.tcl
   define_process_corner -ext_model_index 0 X
   foreach {corner rules} {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} {
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre

@@ -27,3 +27,45 @@ if {[info commands global_route_stock] eq ""} {
   rename global_route global_route_stock
   proc global_route {args} { global_route_stock -allow_congestion {*}$args }
 }
+
+# cells on macros
+# A repair buffer of this stage can land on a macro, further from any row than
+# the legalizer searches, and detailed_placement then stops with DPL-0036
+# (r38: wire20742, a buf_16 on the south edge of metric bank 3). Such a cell is
+# first moved just outside the nearest face of the macro that lies in the core.
+proc move_cells_off_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set area [$macro getBBox]
+      if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax] \
+          || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+      set x [$box xMin]
+      set y [$box yMin]
+      set options {}
+      if {[$area xMin] - [$box getDX] >= [$core xMin]} { lappend options [list [expr {$x - [$area xMin] + [$box getDX]}] [expr {[$area xMin] - [$box getDX]}] $y] }
+      if {[$area xMax] + [$box getDX] <= [$core xMax]} { lappend options [list [expr {[$area xMax] - $x}] [$area xMax] $y] }
+      if {[$area yMin] - [$box getDY] >= [$core yMin]} { lappend options [list [expr {$y - [$area yMin] + [$box getDY]}] $x [expr {[$area yMin] - [$box getDY]}]] }
+      if {[$area yMax] + [$box getDY] <= [$core yMax]} { lappend options [list [expr {[$area yMax] - $y}] $x [$area yMax]] }
+      lassign [lindex [lsort -integer -index 0 $options] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      utl::info FLW 999 "[$inst getName] moved off [$macro getName] to ([expr {$new_x / double($dbu)}], [expr {$new_y / double($dbu)}]) um"
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
+if {[info commands detailed_placement_stock] eq ""} {
+  rename detailed_placement detailed_placement_stock
+  proc detailed_placement {args} {
+    move_cells_off_macros
+    detailed_placement_stock {*}$args
+  }
+}

@@ -28,7 +28,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/cpm_detector.toml
 
 .PHONY: views synth floorplan place ci-flow place-report check-floorplan ci-checks \
-  ci model-check bench lanes signoff-function signoff-early cts route eco eco-round gds clock-report check-routed fourstate signoff
+  ci model-check bench lanes signoff-function signoff-early cts route eco eco-extract eco-round eco-judge gds clock-report check-routed fourstate signoff
 
 views:
 	flow/make_views.sh $(VIEWS_DIR)
@@ -70,23 +70,39 @@ gds: views
 # (r17: a repair buffer loaded with 0.25 pF), so the next round repairs them
 # on their extracted wires.
 ECO_ROUNDS ?= 2
+ECO_EXTRA_ROUNDS ?= 1
 eco: views
 	cp $(RESULTS)/5_2_drt.odb $(RESULTS)/5_2_eco_0.odb
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  $(MAKE) --no-print-directory eco-round ECO_ODB=$(RESULTS)/5_2_eco_$$((round - 1)).odb \
 	    ECO_OUTPUT=$(RESULTS)/5_2_eco_$$round.odb ECO_STEM=5_2_eco_$$round || exit 1; \
-	done
-	cp $(RESULTS)/5_2_eco_$(ECO_ROUNDS).odb $(RESULTS)/5_2_route.odb
+	done; \
+	last=$(ECO_ROUNDS); \
+	for extra in $$(seq 0 $(ECO_EXTRA_ROUNDS)); do \
+	  $(MAKE) --no-print-directory eco-judge ECO_ODB=$(RESULTS)/5_2_eco_$$last.odb ECO_STEM=5_2_eco_$${last}_judge || exit 1; \
+	  if grep -qx 'misses 0' $(RESULTS)/eco_judge.txt || [ $$extra -eq $(ECO_EXTRA_ROUNDS) ]; then break; fi; \
+	  $(MAKE) --no-print-directory eco-round ECO_ODB=$(RESULTS)/5_2_eco_$$last.odb \
+	    ECO_OUTPUT=$(RESULTS)/5_2_eco_$$((last + 1)).odb ECO_STEM=5_2_eco_$$((last + 1)) || exit 1; \
+	  last=$$((last + 1)); \
+	done; \
+	cp $(RESULTS)/5_2_eco_$$last.odb $(RESULTS)/5_2_route.odb
 
-eco-round:
+eco-extract:
 	pids=""; \
 	for pair in slow:max typ:nom fast:min; do \
 	  $(ORFS) NUM_CORES=4 RC_RULES=$${pair#*:} SPEF_FILE=$(RESULTS)/eco_$${pair%:*}.spef \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_extract_$${pair%:*} & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || exit 1; done
+
+eco-round: eco-extract
 	$(ORFS) CORNERS="$(ECO_CORNERS)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_shift_pins.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_shift_pins
 	$(ORFS) CORNERS="$(ECO_CORNERS)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)
+
+# the last round's result on its own extraction, and one more round on a miss
+eco-judge: eco-extract
+	$(ORFS) CORNERS="$(ECO_CORNERS)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_shift_pins.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_shift_pins
+	$(ORFS) CORNERS="$(ECO_CORNERS)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_judge.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)
 
 clock-report:
 	ODB=$(ODB) SDC=$(SDC) $(if $(SPEF),SPEF=$(SPEF)) $(if $(SPEF_SLOW),SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST)) \

@@ -45,6 +45,9 @@ r33    ff9f593     trunks first, ECO on extraction          sign-off     -0.068 
 r34    ff9f593     antenna buffers, diode round (r29)       ECO          not read    -        -          not run   30 (DRT)    not read
 r35    ff9f593     antenna buffers, check each round        ECO          not read    -        -          not run   30 (DRT)    not read
 r36    ff9f593     met4 tracks blocked at bank faces        detail rt.   not read    -        -          0         7 (DRT)     not read
+r37    6145257     release run, stopped by hand             clock tree   not read    -        -          not run   not run     not read
+r38    fe0d4b4     cut resistances in the extraction        global rt.   not read    -        -          not run   not run     not read
+r40    ff9f593     trims chosen on r33's extraction         sign-off db  not read    -        -          -         -           -
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
@@ -57,7 +60,9 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r23_release.rst``, ``r24_pin_tracks.rst`` (r24 and r25),
 ``r26_release.rst``, ``r27_clock_balance.rst``, ``r28_eco_capacity.rst``,
 ``r29_release.rst``, ``r30_clock_trunk_guides.rst``,
-``r31_eco_electrical.rst``, ``r32_clock_trunks.rst``.
+``r31_eco_electrical.rst``, ``r32_clock_trunks.rst``, ``r33_release.rst``,
+``r34_antenna_buffers.rst`` (r34 and r35), ``r36_face_tracks.rst``,
+``r38_global_route.rst`` (r37 and r38), ``r40_trim_choice.rst``.
 
 Own checks
 ----------

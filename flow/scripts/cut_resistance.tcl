@@ -1,8 +1,7 @@
 # cut resistance
 # The technology LEF gives the cut layers no resistance, so an extraction from
-# it leaves the vias out of every wire delay (r33: +0.157 ns against -0.068 ns
-# at ss on the same database). The kit's typical resistance deck gives one
-# figure a cut, which is set on each cut layer before extracting.
+# it leaves the vias out of every wire delay. The kit's typical resistance deck
+# gives one figure a cut, which is set on each cut layer before extracting.
 set deck $::env(PDK_ROOT)/sky130A/libs.tech/ngspice/r+c/res_typical__cap_typical.spice
 set channel [open $deck]
 set text [read $channel]

@@ -83,7 +83,9 @@ for {set round 0} {$round < $::env(ECO_ANTENNA_BUFFER_ROUNDS)} {incr round} {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} { utl::error FLW 993 "antenna pin $name not found" }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x y
-    set buffer $::env(ECO_STEM)_antenna_buffer_${round}_$index
+    # The stem begins with a digit, which a Verilog name may not (r41), so it
+    # goes after the word.
+    set buffer antenna_buffer_$::env(ECO_STEM)_${round}_$index
     insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name $buffer \
       -net_name ${buffer}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr index

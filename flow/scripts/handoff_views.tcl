@@ -101,15 +101,31 @@ set track_pitch [expr {4 * $track_step}]
 set wire_width [$met4 getWidth]
 set clearance [expr {$wire_width / 2 + [$met4 getSpacing]}]
 set slots {}
+set face_tracks 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set layer [[$box getTechLayer] getName]
   set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-  if {$layer ne "met4" || [$box getDX] != $wire_width || ($centre - $track_origin) % $track_pitch != 0} {
+  if {$layer eq "met4" && [$box getDX] == $wire_width && ($centre - $track_origin) % $track_pitch == 0} {
+    lappend slots [list [expr {$centre - $clearance}] [$box yMin] [expr {$centre + $clearance}] [$box yMax]]
+    continue
+  }
+
+  # The track blocked beside a macro face lies inside the block, under the
+  # abstract's cover, so it is no slot.
+  set beside 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    if {[$box yMin] == [$macro yMin] && [$box yMax] == [$macro yMax]
+        && min(abs($centre - [$macro xMin]), abs($centre - [$macro xMax])) < $track_step} { set beside 1 }
+  }
+  if {$layer ne "met4" || [$box getDX] != $wire_width || !$beside} {
     utl::error FLW 963 "obstruction on $layer at [um [$box xMin]] [um [$box yMin]] is not a reserved met4 track"
   }
-  lappend slots [list [expr {$centre - $clearance}] [$box yMin] [expr {$centre + $clearance}] [$box yMax]]
+  incr face_tracks
 }
+utl::info FLW 1001 "[llength $slots] reserved met4 track slots, $face_tracks met4 tracks blocked beside macro faces left under the cover"
 if {![llength $slots]} { utl::error FLW 964 "no reserved met4 tracks in $::env(ODB)" }
 
 # obstructions

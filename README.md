@@ -138,9 +138,9 @@ sign-off command. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make handoff [RUN=...]` | the views for chip integration from the final database (abstract LEF, Liberty at three corners, netlists, SPEF, SDC, GDS, rule package), in `build/handoff` |
 | `make handoff-commit` | copies the small views of the last `make handoff` into `handoff/`, which the sign-off compares with the views it finds built |
 | `make signoff` | every stage from synthesis, the whole `signoff run` and the own checks below, in `build/` |
-| `make clock-report ODB=... SDC=... [SPEF=...]` | skew and insertion delay over every clock sink, SRAM pins included |
+| `make clock-report ODB=... SDC=... [SPEF_SLOW=... SPEF_FAST=...]` | skew and insertion delay over every clock sink, SRAM pins included, on one extraction for each corner (the hand-off's in `make signoff`) |
 | `make check-routed DEF=...` | the routed-DEF check of the reserved met4 tracks, the clock layer rule and the padding |
 | `make scan-shift` | the scan shift simulation through every chain of the final netlist |
-| `make idle-power` | idle against full-load standard-cell power on a netlist (the final one with its SPEF in `make signoff`) |
+| `make idle-power` | idle against full-load standard-cell power on a netlist (the final one with the hand-off's typical SPEF in `make signoff`) |
 
 `build/` is a working folder and is never committed.

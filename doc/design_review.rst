@@ -5,7 +5,7 @@ The plan was reviewed for faults in ordinary operation, at limits, under
 errors and across mode changes, and against its budgets. Each row gives the
 failing case, its severity, the fix taken and the test or run that covers
 it. Rows R1 to R15 come from the review of the plan before any design work.
-Rows S1 and S2 come from a second review of the plan. Rows D1 to D30 are
+Rows S1 and S2 come from a second review of the plan. Rows D1 to D34 are
 faults found in the design since.
 
 Plan review
@@ -275,9 +275,29 @@ Faults found since
      - serious
      - A long met4 run into an SRAM input pin, which has 0.06 um2 of gate, stays over the antenna ratio however many diodes it carries, since the kit's met4 rule allows at most 11,600 with any diode area. r29 failed on net13701 (43 diodes, 10,515 against 10,433) and net20688 at the history RAM's west face, and r33 on three other SRAM inputs. Buffering only the failing pins moved the failure to a neighbour that the incremental route changed (din0[2] from 22% to 102% of its limit).
      - The ECO puts a buf_4 beside every SRAM input signal pin over half of its limit, read with the tool's own antenna check of the net, and beside every other pin over the ratio, then routes and checks again, up to three times. No diodes are added in that step.
-     - Trials r34 and r35 on r29's ECO output (runs/r34_antenna_buffers.rst): each buffered net passes. The selection (49 pins on r29's database) has not yet run through a route or the sign-off.
+     - Trials r34 and r35 on r29's ECO output (runs/r34_antenna_buffers.rst): each buffered net passes. Sign-off of r41: 2 nets, both nets of antenna buffers of the last ECO round at SRAM address pins (runs/r41_release.rst), so the row stays open.
    * - D30
      - serious
      - The four metric banks stand with their west faces 0.31 um from the edge of the next met4 track, under the 0.4 um that met4 needs beside a shape 3 um wide. The router leaves wires there in the congested column between the banks: all 16 met4 spacing results of r26, 16 of r29's 19 and 15 of r33's 16 stand at that gap, as does r33's one m4.2 result (1,620.85, 613.95 um).
      - The power-grid stage blocks the met4 track beside any macro face closer than the spacing that the layer's table gives for the macro, one obstruction per face, four on this floorplan.
-     - Trial r36 on r33's global route: 7 router markers, all NS_Metal, against 32 with 19 met4 spacing (runs/r36_face_tracks.rst). Sign-off not yet run.
+     - Trial r36 on r33's global route: 7 router markers, all NS_Metal, against 32 with 19 met4 spacing (runs/r36_face_tracks.rst). Sign-off of r41: no met4 spacing or m4.2 result (runs/r41_release.rst).
+   * - D31
+     - serious
+     - The ECO's last round routed nets again after judging them, and nothing extracted its result before the sign-off. In r33 net11531 grew from 1,305 to 1,809 um in the last round and failed setup by 0.068 ns, while the project read +0.157 ns on the final report's extraction, which uses the platform's pattern rules instead of the kit's maximum rules.
+     - The ECO extracts its last round's result with the kit's rules and cut resistances, judges setup, hold, slew, capacitance and shift-mode hold on it, and runs one more round on any miss. The clock report and idle-power figure read the hand-off's extraction of their corner.
+     - Judgement of r33's last round: the sign-off's figures (runs/r38_global_route.rst). Run r41: the third round closed setup at +0.048 ns (runs/r41_release.rst).
+   * - D32
+     - moderate
+     - The repair after global routing can put a buffer on a macro, further from a row than the legalizer searches, and the stage stops with DPL-0036 (r38: wire20742, a buf_16 on metric bank 3).
+     - Every cell on a macro is moved just outside the macro's nearest face in the core before each legalization of the stage and of the ECO.
+     - Run r41: 10 cells moved at global route, none left unplaced (runs/r41_release.rst).
+   * - D33
+     - serious
+     - The ECO named its antenna buffers from a stem that begins with a digit (``5_2_eco_1_antenna_buffer_...``), which no Verilog name may, so r41's final netlist was read by no parser and seven sign-off checks and two own checks could not run.
+     - The buffers are named ``antenna_buffer_`` followed by the stem.
+     - Commit efe1aff; not yet through a run.
+   * - D34
+     - moderate
+     - Each ECO round adds antenna diodes and routes nets again after its electrical repair, so its own result carries new slew misses (r41: 200 slew pins after round 2, 89 of them at diodes; 63 after round 3, worst 1.302 ns).
+     - Open. The extra round repairs what the round before it left and leaves its own diodes unrepaired.
+     - Runs r33 and r41 (runs/r41_release.rst).

@@ -148,8 +148,12 @@ pclk   ss_100C_1v60  2.484     2.580      2.623     0.138
 pclk   ff_n40C_1v95  0.914     0.944      0.962     0.048
 =====  ============  ========  =========  ========  =========
 
-The SRAM clock pins lie between 0.24 ns before and 0.10 ns after the clk mean
-at ss. Skew at ss and insertion delay miss the block's limits (0.6 ns and
+These figures rest on the final report's extraction, which uses the
+platform's pattern rules. With the kit's maximum rules at ss and minimum
+rules at ff, as the hand-off SPEFs are extracted, the same database reads
+3.545 to 4.217 ns (skew 0.672 ns) at ss and 1.275 to 1.554 ns (skew
+0.279 ns) at ff for clk. The SRAM clock pins lie between 0.24 ns before and
+0.10 ns after the clk mean at ss. Skew at ss and insertion delay miss the block's limits (0.6 ns and
 3.5 ns).
 
 Resets and first access
@@ -290,6 +294,10 @@ ss_100C_1v60 and hold at ff_n40C_1v95.
 Open items
 ----------
 
+- These views are those of run r33. Run r41 of a later commit passes setup
+  (+0.048 ns) and hold, with 63 slew results, two antenna nets and 6
+  routing-check results left, but wrote no views (its records give the
+  figures).
 - Setup misses by 0.068 ns at ss on one endpoint in run r33. Hold
   (+0.081 ns) and the port skews are met. The clock skew at ss and the
   insertion delay above miss the block's limits. The models carry the block's own slack at each

@@ -47,7 +47,9 @@ r35    ff9f593     antenna buffers, check each round        ECO          not rea
 r36    ff9f593     met4 tracks blocked at bank faces        detail rt.   not read    -        -          0         7 (DRT)     not read
 r37    6145257     release run, stopped by hand             clock tree   not read    -        -          not run   not run     not read
 r38    fe0d4b4     cut resistances in the extraction        global rt.   not read    -        -          not run   not run     not read
+r39    c22b246     release run, stopped by hand             placement    not read    -        -          not run   not run     not read
 r40    ff9f593     trims chosen on r33's extraction         sign-off db  not read    -        -          -         -           -
+r41    ed42313     judged third ECO round, release run      sign-off     +0.048      0        +0.076     0         7 (DRT)     0.976 final
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
@@ -62,7 +64,8 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r29_release.rst``, ``r30_clock_trunk_guides.rst``,
 ``r31_eco_electrical.rst``, ``r32_clock_trunks.rst``, ``r33_release.rst``,
 ``r34_antenna_buffers.rst`` (r34 and r35), ``r36_face_tracks.rst``,
-``r38_global_route.rst`` (r37 and r38), ``r40_trim_choice.rst``.
+``r38_global_route.rst`` (r37 and r38), ``r40_trim_choice.rst``,
+``r41_release.rst`` (r39 and r41).
 
 Own checks
 ----------

@@ -13,59 +13,55 @@ banks. The configuration registers are on an APB port with its own clock.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of run r33 from its GDS, with the seven
+The picture shows the routed block of run r41 from its GDS, with the seven
 SRAM macros in red.
 
 ## Status
 
-The block is not signed off. Run r33 is `RUN=r33 make signoff` on a clean
-clone of commit `ff9f593`, run end to end without a stop
-(`runs/r33_release.rst`). It gave SIGNOFF FAIL with 24 checks passed. It is
-the first release run with the clock trunks routed first in the
-detailed-route stage, which took the clk skew at ss from 0.803 ns (r29) to
-0.614 ns, and with the ECO's repair to margins, which took the slew results
-at ss from 305 to 214 pins. Setup failed by 0.068 ns on one endpoint.
-Routing, antenna, drc, electrical and rebuilt stay open in
-`signoff/pending`. Rebuilt compared the views of r29, which are replaced by
-r33's. Of the own checks the scan shift, the four-state simulation, the
-final floorplan check and the idle-power check pass, and the routed-DEF
-check and the clock report fail.
+The block is not signed off. Run r41 is `RUN=r41 THREADS=12 make signoff`
+on a clean clone of commit `ed42313`, run end to end without a stop
+(`runs/r41_release.rst`). It gave SIGNOFF FAIL with 17 checks passed. Setup
+and hold pass at every corner (+0.048 ns and +0.076 ns), for the first
+time in a release run, after a third ECO round that the ECO's judgement of
+its second round called for. The router's markers fell from 32 to 7 and the
+sign-off's routing results from 28 to 6, with no met4 spacing result left,
+once the met4 tracks beside the bank faces were blocked.
 
-Three changes came after r33 and have not yet been through a release run,
-so the views and figures here are r33's. The power-grid stage blocks the
-met4 track that stands 0.31 um from each bank's west face, under the
-wide-metal spacing (trial r36 on r33's global route: 7 router markers, none
-of them met4 spacing, against 32, `runs/r36_face_tracks.rst`). The ECO puts
-a buffer beside every SRAM input over half of its antenna limit (trials r34
-and r35, `runs/r34_antenna_buffers.rst`), and keeps buf_2 and clkbuf_2 out
-of its repair, as it already kept the smallest buffers. Release 1.0 (tag
-`v1.0`) remains the design of `b5f13e4` with the records of r20.
+Two faults of the flow, both fixed in `efe1aff` and not yet through a run,
+kept part of r41's sign-off from running. The ECO named its antenna buffers
+from a stem that begins with a digit, so no Verilog parser read the final
+netlist, and rtl, structure, crossings, equiv, gatesim, power and ir
+stopped with an error, as did the scan shift and four-state simulations.
+The hand-off stopped on the obstructions beside the bank faces, so r41 has
+no views and no idle-power figure. The committed views in `handoff/` are
+still those of r33. Release 1.0 (tag `v1.0`) remains the design of
+`b5f13e4` with the records of r20.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | -0.068 ns on one endpoint, extracted | r33 sign-off |
-| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.081 ns) | r33 sign-off |
-| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r33 |
+| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | passes (+0.048 ns), extracted | r41 sign-off |
+| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.076 ns) | r41 sign-off |
+| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r41 |
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
-| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die, 48.5% after placement | floorplan check, r33 |
-| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r33 sign-off |
-| clock skew | at most 0.6 ns | 0.614 ns at ss, 0.334 ns at ff (clk); pclk 0.138 ns at ss; 0.556 ns at ss after the tree | r33, `scripts/clock_report.tcl` on the final database |
-| clock insertion delay | at most 3.5 ns | 4.117 ns at ss, 1.648 ns at ff | r33, same |
-| clk port skew and clock pin slew | sign-off clocks check | passes: port skew 0.434 ns at ss against 0.5 ns, clock pin slew 103 ps at tt against 150 ps | r33 sign-off |
-| idle standard-cell power | at most 15% of full load | 6.9% (5.981 mW idle, 86.973 mW full load, tt_025C_1v80, 6_final.spef, every pin annotated) | r33, `scripts/idle_power.sh -s` on the final netlist |
-| static IR drop | 3% per rail | 0.99% VDD, 0.98% VSS, 6 mW per SRAM | r33 sign-off |
-| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, lags spread by one) | r33, `scripts/scan_shift.sh` |
-| global route | no overflow | none in the main route; the incremental routes after repair finish with congestion, so `-allow_congestion` stays | r33 |
-| detailed route, DRC, LVS | none | 32 router markers after the main route; routing check 16 met4 spacing and 12 NS_Metal results, DRC 24 m4.1 and 1 m4.2, all at SRAM faces; LVS passes | r33 sign-off |
-| antennas | none | 3 nets at SRAM input pins, one at a history RAM data pin on met4 and two at metric bank 1 address pins on met3 | r33 sign-off |
-| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 214 pins at ss (worst 1.869 ns on a scan_en branch), capacitance at 2 pins in shift (218.2 fF on a wire buffer of the second ECO round against 181.3 fF) | r33 sign-off |
+| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die | floorplan check, r41 |
+| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r41 sign-off |
+| clock skew | at most 0.6 ns | 0.717 ns at ss, 0.294 ns at ff (clk); pclk 0.141 ns at ss | r41 final database, `scripts/clock_report.tcl` with the hand-off's corner extractions, read after the run |
+| clock insertion delay | at most 3.5 ns | 4.252 ns at ss, 1.556 ns at ff | r41, same |
+| clk port skew and clock pin slew | sign-off clocks check | passes | r41 sign-off |
+| idle standard-cell power | at most 15% of full load | 6.9% (5.981 mW idle, 86.973 mW full load, tt_025C_1v80) on the final report's extraction; not run in r41 | r33, `scripts/idle_power.sh -s` on the final netlist |
+| static IR drop | 3% per rail | 0.99% VDD, 0.98% VSS, 6 mW per SRAM; could not run in r41 | r33 sign-off |
+| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops); could not run in r41 | r33, `scripts/scan_shift.sh` |
+| global route | no overflow | none in the main route; the incremental routes of two ECO rounds finish with congestion, so `-allow_congestion` stays | r41 |
+| detailed route, DRC, LVS | none | 7 router markers after the main route; routing check 6 NS_Metal results, DRC 12 m4.1, all at SRAM faces; LVS passes | r41 sign-off |
+| antennas | none | 2 nets at SRAM address pins on met3, antenna-buffer nets of the third ECO round | r41 sign-off |
+| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 63 pins at ss (worst 1.302 ns), no capacitance result | r41 sign-off |
 
 Flow figures come from the runs in `runs/runs.rst`, each with its commit.
 They are estimates from placement or global-route parasitics, and the SRAMs
 have typical-only timing views. Slack marked sign-off is from extracted
 parasitics with the SRAMs' typical views, so it is an estimate too. The
-bench and mutant figures are from the sign-off of r33 and from CI.
+bench and mutant figures are from the sign-off of r41 and from CI.
 
 The design is flat, so the timing that `signoff` reports for `cpm_detector`
 is the flat timing of the block.
@@ -77,27 +73,28 @@ table (`doc/design_review.rst`), the verification notes
 LANES = 3), the testbench (`tb/`, eleven runs, all passing), the mode
 constraints (`constraints/`), the flow scripts for every stage (`flow/`),
 and the hand-off views of r33 (`handoff/`, `doc/integration.rst`), written
-from a database that is not signed off. In r33 the sign-off checks lock,
-design, size, bench, coverage, structure, placement, crossings, equiv,
-grid, parasitics, corners, power, macros, exceptions, clocks, sdc,
-constrained, ir, gatesim, mutants, rtl, lvs and goals passed on the routed
-design, and slack in 44 of its 45 items.
+from a database that is not signed off. In r41 the sign-off checks lock,
+design, bench, size, coverage, grid, placement, macros, mutants,
+parasitics, corners, constrained, sdc, clocks, exceptions, lvs and goals
+passed on the routed design, and slack in 45 of its 46 items (the 46th is
+its pending row, which setup no longer needs).
 
-Open, by class:
-- setup: -0.068 ns at ss on one endpoint in r33, where the project's own
-  extraction reads +0.157 ns; not yet read further;
-- clocks: skew (0.614 ns at ss) and insertion delay (4.117 ns). The global
-  router's extra iterations that remove overflow move launch trunks onto
-  met2 and met1 despite the clock layer range (review row D27, 19,238 of
-  30,273 trunk shapes below met3 in r33, the longest 387.32 um on met1). The
-  trim choice reads its trials 0.12 ns early (review row D26, trials in
-  `runs/r27_clock_balance.rst`);
-- electrical: 214 slew results at ss and two capacitance results in shift,
-  on wire buffers of the ECO's second round (review row D28);
-- antennas: three nets at SRAM input pins (review row D29, change after r33);
-- layout and decks: 16 met4 spacing results at metric bank 1's west face
-  and 12 NS_Metal results on the SRAM face lines, with the DRC results at
-  the same places (review rows D24 and D30, change after r33);
+Open, by class (figures of r41, `signoff/pending`):
+- netlist checks: rtl, structure, crossings, equiv, gatesim, power and ir,
+  and the scan shift and four-state simulations, could not read r41's final
+  netlist (fixed in `efe1aff`, not yet run; all passed in r33);
+- clocks: skew (0.717 ns at ss) and insertion delay (4.252 ns). Single trim
+  cells cannot balance the regions much below 0.63 ns (trial r40), the far
+  regions pass nine stages, and trunk shapes stay below met3 (review row
+  D27, 19,466 of 30,469 in r41);
+- electrical: 63 slew results at ss, left by the diodes and routes of the
+  last ECO round (review row D34);
+- antennas: two antenna-buffer nets of the last ECO round at SRAM address
+  pins;
+- layout and decks: 6 NS_Metal results and 12 m4.1 results at SRAM clock
+  and tied pins, each reached by a met4 wire centred on the macro's face
+  line (review row D24);
+- rebuilt: no views of r41, so the sign-off compares the views of r33;
 - verification: three mutants survive the bench (`read0_issued` of metric
   bank 3 and forward-metric RAM 0 stuck at 1, `u_metric_queue.busy` never
   reset), each equivalent at the ports for the reason in

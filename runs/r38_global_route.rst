@@ -25,7 +25,8 @@ kit's maximum rules and cut resistances    0.479           -0.068          -0.06
 The last extraction equals the sign-off's SPEF of the slow corner apart from
 its date line. So the 0.225 ns between the final report and the sign-off is
 almost all the rules file: the final report uses the platform's pattern
-rules, which the project had read as the slow corner's. The cut resistances
+rules, and the project's final timing and clock report had read that SPEF
+for both corners. The cut resistances
 add 3 ps on this path. Commit ``fe0d4b4`` sets them (from the kit's typical
 resistance deck) in the ECO's extraction and in the hand-off SPEFs, and the
 clock report and idle-power figure now read the hand-off SPEFs of their

@@ -80,7 +80,9 @@ trunk shapes below met3         19,238 of 30,273                         19,466 
 The clock figures of both runs are from ``scripts/clock_report.tcl`` with
 the kit's maximum rules at ss and minimum rules at ff. For r41 they were read
 after the run, on its final database with the SPEFs of a hand-off made with
-``efe1aff``'s script. The six NS_Metal results are the seven markers of trial
+``efe1aff``'s script, which ran to its end there (``FLW-1001``: 1,557
+reserved track slots, 4 tracks beside macro faces left under the cover).
+Excerpts are in ``r41/clock_report.txt``. The six NS_Metal results are the seven markers of trial
 r36 less one: the clk0 pins of both forward-metric RAMs and of the history
 RAM, and tied port-1 pins of the forward-metric RAMs (net23, net32, net36).
 On r36's route, read with an odb script, each of these pins is reached by a

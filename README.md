@@ -27,8 +27,9 @@ its second round called for. The router's markers fell from 32 to 7 and the
 sign-off's routing results from 28 to 6, with no met4 spacing result left,
 once the met4 tracks beside the bank faces were blocked.
 
-Two faults of the flow, both fixed in `efe1aff` and not yet through a run,
-kept part of r41's sign-off from running. The ECO named its antenna buffers
+Two faults of the flow, both fixed in `efe1aff`, kept part of r41's
+sign-off from running. The name fix has not yet been through a run, and the
+hand-off fix ran to its end on r41's database after the run. The ECO named its antenna buffers
 from a stem that begins with a digit, so no Verilog parser read the final
 netlist, and rtl, structure, crossings, equiv, gatesim, power and ir
 stopped with an error, as did the scan shift and four-state simulations.
@@ -90,7 +91,7 @@ Open, by class (figures of r41, `signoff/pending`):
 - electrical: 63 slew results at ss, left by the diodes and routes of the
   last ECO round (review row D34);
 - antennas: two antenna-buffer nets of the last ECO round at SRAM address
-  pins;
+  pins; the ECO's judgement of its last round does not read antennas;
 - layout and decks: 6 NS_Metal results and 12 m4.1 results at SRAM clock
   and tied pins, each reached by a met4 wire centred on the macro's face
   line (review row D24);

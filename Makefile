@@ -28,7 +28,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG = signoff/cpm_detector.toml
 
 .PHONY: views synth floorplan place ci-flow place-report check-floorplan ci-checks \
-  ci model-check bench lanes signoff-function signoff-early cts route eco eco-extract eco-round eco-judge gds clock-report check-routed fourstate signoff
+  ci model-check bench lanes signoff-function signoff-early cts route eco eco-extract eco-round eco-judge pin-patches gds clock-report check-routed fourstate signoff
 
 views:
 	flow/make_views.sh $(VIEWS_DIR)
@@ -85,7 +85,7 @@ eco: views
 	    ECO_OUTPUT=$(RESULTS)/5_2_eco_$$((last + 1)).odb ECO_STEM=5_2_eco_$$((last + 1)) || exit 1; \
 	  last=$$((last + 1)); \
 	done; \
-	cp $(RESULTS)/5_2_eco_$$last.odb $(RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory pin-patches ECO_ODB=$(RESULTS)/5_2_eco_$$last.odb ECO_OUTPUT=$(RESULTS)/5_2_route.odb
 
 eco-extract:
 	pids=""; \
@@ -103,6 +103,9 @@ eco-round: eco-extract
 eco-judge: eco-extract
 	$(ORFS) CORNERS="$(ECO_CORNERS)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_shift_pins.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)_shift_pins
 	$(ORFS) CORNERS="$(ECO_CORNERS)" run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_judge.tcl RUN_LOG_NAME_STEM=$(ECO_STEM)
+
+pin-patches:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/pin_patches.tcl RUN_LOG_NAME_STEM=5_2_pin_patches
 
 clock-report:
 	ODB=$(ODB) SDC=$(SDC) $(if $(SPEF),SPEF=$(SPEF)) $(if $(SPEF_SLOW),SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST)) \

@@ -1,0 +1,47 @@
+r44: antenna nets at the SRAM north faces, trials on r41's ECO database
+=======================================================================
+
+r41's sign-off found two antenna nets, both the output nets of antenna
+buffers of the third ECO round, into addr0[5] of forward-metric RAM 0 and
+of metric bank 1. Both pins are met3 pins in the middle of the macro's north
+face, and both macros stand on the core's north edge, so no row lies north
+of them. The buffer that the ECO inserts at the pin is moved to the nearest
+row outside the macro, 156 um and more from the pin, and its net runs that
+length on met3 along the die margin::
+
+  Net: 5_2_eco_3_antenna_buffer_2_1_net21202
+    Pin:   u_forward_metric_ram0.u_sram/addr0[5] (sky130_sram_1kbyte_1rw1r_32x256_8)
+    Layer: met3
+      Partial area ratio: 3196.67
+      Required ratio: 2956.40 (Side area) (VIOLATED)
+
+The required ratio is the kit's met3 side-area PWL at the buf_4's 0.891 um2
+of drain diffusion. Each diode_2 adds 0.435 um2, about 174 to the ratio,
+and a buf_16 (3.564 um2) raises it to 4,026.
+
+Two repairs were tried on r41's ``5_2_eco_3.odb``, the ECO's last
+database, each followed by the incremental global route, the detailed
+router with the flow's pass limit and ``check_antennas``. Both ran at three
+threads beside release run r42.
+
+====================================  ==============  ==============================================
+repair                                antenna nets    nets over the ratio afterwards
+====================================  ==============  ==============================================
+as routed (r41)                       2               RAM 0 addr0[5] 3,197 / 2,956; bank 1 addr0[5] 5,002 / 2,956
+``repair_antennas`` once more         2               13 diodes; RAM 0 addr0[5] 4,338 / 3,304; bank 1 addr0[5] 5,210 / 4,869
+the two buffers made buf_16           3               RAM 0 addr0[6] 4,425 / 2,956; bank 1 addr0[5] 5,210 / 4,026; an earlier buffer input, met4, 3,060 / 2,956
+====================================  ==============  ==============================================
+
+The diodes raised both limits, but their connections lengthened the met3
+on the same nets by more. The larger buffers closed RAM 0's addr0[5], and
+the legalization that made room for them moved an earlier antenna buffer,
+whose net into addr0[6] was routed again at 4,425. The router finished
+each trial with the six markers that the database already had.
+
+Neither change went into the flow. With the buffers of the flow these are
+three different repairs that leave the north-face address pins over the
+ratio, and the limiting cause is the floorplan: a pin in the middle of a
+face on the core edge is at least 156 um of met3 from any cell. The next
+attempts are a route that runs along the margin on met1 and rises to met3
+only at the pin, so that no long met3 is joined to the gate when met3 is
+etched, or rows kept between those macros and the core edge.

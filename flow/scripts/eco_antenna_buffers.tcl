@@ -100,3 +100,4 @@ for {set round 0} {$round < $::env(ECO_ANTENNA_BUFFER_ROUNDS)} {incr round} {
   set report $::env(REPORTS_DIR)/$::env(ECO_STEM)_antennas_buffered_$round.log
   check_antennas -report_file $report
 }
+source $::env(PROJECT_HOME)/flow/scripts/eco_antenna_margin.tcl

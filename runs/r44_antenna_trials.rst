@@ -1,5 +1,5 @@
-r44: antenna nets at the SRAM north faces, trials on r41's ECO database
-=======================================================================
+r44 and r45: antenna nets at the SRAM north faces, trials on r41's ECO database
+===============================================================================
 
 r41's sign-off found two antenna nets, both the output nets of antenna
 buffers of the third ECO round, into addr0[5] of forward-metric RAM 0 and
@@ -41,7 +41,36 @@ each trial with the six markers that the database already had.
 Neither change went into the flow. With the buffers of the flow these are
 three different repairs that leave the north-face address pins over the
 ratio, and the limiting cause is the floorplan: a pin in the middle of a
-face on the core edge is at least 156 um of met3 from any cell. The next
-attempts are a route that runs along the margin on met1 and rises to met3
-only at the pin, so that no long met3 is joined to the gate when met3 is
-etched, or rows kept between those macros and the core edge.
+face on the core edge is at least 156 um of met3 from any cell.
+
+r45: margin routes on met1
+--------------------------
+
+The fourth attempt routes such a net so that no long met3 is joined to the
+gate when met3 is etched. ``flow/scripts/eco_antenna_margin.tcl``, sourced
+at the end of the ECO's antenna buffering, takes each SRAM met3 pin still
+over the ratio on a face at the core edge, replaces its net's guides with a
+met2 column at the driver, a met1 run in the two gcell rows beyond the face
+and met1 to met3 in the pin's gcell, and routes the net again. It ran on
+r41's ``5_2_eco_3.odb`` with r41's last antenna report, as the ECO would::
+
+  [INFO FLW-1004] u_forward_metric_ram0.u_sram/addr0[5]: 5_2_eco_3_antenna_buffer_2_1_net21202 routed along the die margin on met1
+  [INFO FLW-1004] u_metric_bank_switch.u_metric_bank1.u_sram/addr0[5]: 5_2_eco_3_antenna_buffer_2_3_net21204 routed along the die margin on met1
+  [INFO ANT-0002] Found 0 net violations.
+  [INFO FLW-1005] 2 antenna nets routed along the die margin
+
+A first version with the guides written by hand gave the same result, and
+its routes read 185.38 um of met1 on each net, 9.01 and 22.61 um of met2 and
+0.91 and 0.76 um of met3. The router ended with the six markers that the
+database already had, which the pin patches of r43 remove. The step is in
+the flow from the commit after r42.
+
+====================================  ==============  ==============================================
+repair                                antenna nets    nets over the ratio afterwards
+====================================  ==============  ==============================================
+margin routes on met1 (r45)           0               none
+====================================  ==============  ==============================================
+
+Not read in the trial: the slew and timing of the two rerouted nets, and
+the sign-off's antenna check, which first runs on the step in the next
+release run.

@@ -52,6 +52,7 @@ r40    ff9f593     trims chosen on r33's extraction         sign-off db  not rea
 r41    ed42313     judged third ECO round, release run      sign-off     +0.048      0        +0.076     0         7 (DRT)     0.976 final
 r43    c7ea4e2     met4 patches at SRAM pins, r41 db        final db     not read    -        -          -         0 NS (DRT)  -
 r44    b78605b     antenna repairs on r41's ECO database    ECO db       not read    -        -          -         6 (DRT)     -
+r45    a84cdd4     met1 margin routes, r41's ECO database   ECO db       not read    -        -          -         6 (DRT)     -
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
@@ -68,7 +69,7 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r34_antenna_buffers.rst`` (r34 and r35), ``r36_face_tracks.rst``,
 ``r38_global_route.rst`` (r37 and r38), ``r40_trim_choice.rst``,
 ``r41_release.rst`` (r39 and r41), ``r43_pin_patches.rst``,
-``r44_antenna_trials.rst``.
+``r44_antenna_trials.rst`` (r44 and r45).
 
 Own checks
 ----------

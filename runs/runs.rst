@@ -53,7 +53,7 @@ r41    ed42313     judged third ECO round, release run      sign-off     +0.048 
 r43    c7ea4e2     met4 patches at SRAM pins, r41 db        final db     not read    -        -          -         0 NS (DRT)  -
 r44    b78605b     antenna repairs on r41's ECO database    ECO db       not read    -        -          -         6 (DRT)     -
 r45    a84cdd4     met1 margin routes, r41's ECO database   ECO db       not read    -        -          -         6 (DRT)     -
-r46    9eb3882     relays on clk trunks beyond 1,000 um     clock tree   +0.031      -        -          not run   not run     not read
+r46    9eb3882     relays on clk trunks beyond 1,000 um     clock tree   +0.031      0        +0.094     not run   not run     not read
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,

@@ -132,7 +132,7 @@ sign-off command. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make check-floorplan ODB=...` | the floorplan and scan-target check on a database |
 | `make fourstate` | the four-state simulation of the synthesized netlist |
 | `make cts`, `make route`, `make gds` | the clock tree with its hold repair, global and detailed routing with the ECO stage, and the final database with GDS |
-| `make eco` | the ECO on the routed database again, in `ECO_ROUNDS` rounds (two), each with extraction at three corners, electrical, setup and hold repair, shift-mode hold, incremental route and antenna repair; the last round's result is extracted and judged, and one more round runs on any miss (`ECO_EXTRA_ROUNDS`) |
+| `make eco` | the ECO on the routed database again, in `ECO_ROUNDS` rounds (two), each with extraction at three corners, electrical, setup and hold repair, shift-mode hold, incremental route, antenna repair and antenna buffers, and met1 margin routes for SRAM pins on a face at the core edge; the last round's result is extracted and judged, one more round runs on any miss (`ECO_EXTRA_ROUNDS`), and met4 patches then go over SRAM pins that a wire along the macro face ends in |
 | `make handoff [RUN=...]` | the views for chip integration from the final database (abstract LEF, Liberty at three corners, netlists, SPEF, SDC, GDS, rule package), in `build/handoff` |
 | `make handoff-commit` | copies the small views of the last `make handoff` into `handoff/`, which the sign-off compares with the views it finds built |
 | `make signoff` | every stage from synthesis, the whole `signoff run` and the own checks below, in `build/` |

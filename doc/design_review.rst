@@ -295,19 +295,19 @@ Faults found since
      - serious
      - The ECO named its antenna buffers from a stem that begins with a digit (``5_2_eco_1_antenna_buffer_...``), which no Verilog name may, so r41's final netlist was read by no parser and seven sign-off checks and two own checks could not run.
      - The buffers are named ``antenna_buffer_`` followed by the stem.
-     - Commit efe1aff; not yet through a run.
+     - Commit efe1aff. Run r42: rtl, structure, crossings, equiv, gatesim, power and ir read the final netlist and pass (runs/r42_release.rst).
    * - D34
      - moderate
      - Each ECO round adds antenna diodes and routes nets again after its electrical repair, so its own result carries new slew misses (r41: 200 slew pins after round 2, 89 of them at diodes; 63 after round 3, worst 1.302 ns).
      - Open. The extra round repairs what the round before it left and leaves its own diodes unrepaired.
-     - Runs r33 and r41 (runs/r41_release.rst).
+     - Runs r33, r41 and r42 (62 slew pins after round 3, runs/r42_release.rst).
    * - D35
      - moderate
      - The router reaches the clock pins and tied port-1 pins of the 1 kbyte macros by a met4 wire along the macro face that ends inside the 0.38 um pin with only 0.15 um of its width over it. The wire and the pin meet in a neck 0.24 um across, which the router reports as NS Metal and the layout check as m4.1 (r41: six pins, six routing and twelve DRC results).
      - After the last ECO round a met4 patch covers each such pin from the wire's outer edge to the pin's far edge over the pin's full height.
-     - Trial r43 on r41's final database: router markers at the six pins 6 to 0, width edge pairs 12 to 0 (runs/r43_pin_patches.rst).
+     - Trial r43 on r41's final database: router markers at the six pins 6 to 0, width edge pairs 12 to 0 (runs/r43_pin_patches.rst). Run r42: six patches, no routing or DRC result (runs/r42_release.rst).
    * - D36
      - moderate
      - An SRAM met3 pin in the middle of a face on the core edge is at least 156 um from any row, so the net of its antenna buffer runs that far on met3 along the die margin and stays over the met3 side-area ratio (r41: addr0[5] of forward-metric RAM 0 and metric bank 1, 3,197 and 5,002 against 2,956). More diodes or a buf_16 buffer moved the excess to neighbouring nets.
      - Such a net is guided along the margin on met1 and rises to met3 only in the pin's gcell, so no long met3 is joined to the gate when met3 is etched.
-     - Trials r44 and r45 on r41's ECO database: no antenna net with the margin routes (runs/r44_antenna_trials.rst, commit a84cdd4); not yet through a release run.
+     - Trials r44 and r45 on r41's ECO database: no antenna net with the margin routes (runs/r44_antenna_trials.rst, commit a84cdd4); not yet through a release run, and r42 without the step kept one such net, at metric bank 1.

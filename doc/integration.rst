@@ -136,25 +136,21 @@ carry the insertion delay in their arcs with the source latency set to 0, so
 the chip adds only the latency up to the block's clock pins.
 
 The insertion delay that the chip must balance against, over every register
-and SRAM clock pin of the final database of run r33 with its SPEF
-(``scripts/clock_report.tcl``):
+and SRAM clock pin of the final database of run r42, with the hand-off SPEF
+of each corner (``scripts/clock_report.tcl``):
 
 =====  ============  ========  =========  ========  =========
 clock  corner        min (ns)  mean (ns)  max (ns)  skew (ns)
 =====  ============  ========  =========  ========  =========
-clk    ss_100C_1v60  3.503     3.802      4.117     0.614
-clk    ff_n40C_1v95  1.314     1.469      1.648     0.334
-pclk   ss_100C_1v60  2.484     2.580      2.623     0.138
-pclk   ff_n40C_1v95  0.914     0.944      0.962     0.048
+clk    ss_100C_1v60  3.538     3.875      4.247     0.709
+clk    ff_n40C_1v95  1.267     1.400      1.556     0.289
+pclk   ss_100C_1v60  2.475     2.569      2.616     0.141
+pclk   ff_n40C_1v95  0.868     0.897      0.914     0.046
 =====  ============  ========  =========  ========  =========
 
-These figures rest on the final report's extraction, which uses the
-platform's pattern rules. With the kit's maximum rules at ss and minimum
-rules at ff, as the hand-off SPEFs are extracted, the same database reads
-3.545 to 4.217 ns (skew 0.672 ns) at ss and 1.275 to 1.554 ns (skew
-0.279 ns) at ff for clk. The SRAM clock pins lie between 0.24 ns before and
-0.10 ns after the clk mean at ss. Skew at ss and insertion delay miss the block's limits (0.6 ns and
-3.5 ns).
+The SRAM clock pins lie between 0.23 ns before and 0.05 ns after the clk
+mean at ss. Skew at ss and insertion delay miss the block's limits (0.6 ns
+and 3.5 ns).
 
 Resets and first access
 -----------------------
@@ -206,9 +202,9 @@ the south core edge and one from the north edge. They end at the core edge,
 load                        figure
 ==========================  ==================================================
 SRAMs                       6 mW each, 42 mW for the seven
-standard cells, full load   86.973 mW at tt_025C_1v80, final netlist with
-                            its SPEF (run r33, scripts/idle_power.sh)
-standard cells, idle        5.981 mW (6.9%, limit 15%), same netlist
+standard cells, full load   86.339 mW at tt_025C_1v80, final netlist with
+                            its SPEF (run r42, scripts/idle_power.sh)
+standard cells, idle        5.936 mW (6.9%, limit 15%), same netlist
 static IR drop, VDD         0.99% (17.8 mV) worst, at metric bank 2's supply
                             pins (1,192.7, 363.5 um), 76 source points
 static IR drop, VSS         0.98% (17.6 mV) worst, at metric bank 2's ground
@@ -218,7 +214,7 @@ static IR drop, VSS         0.98% (17.6 mV) worst, at metric bank 2's ground
 The power figures replay the bench's workload into the final netlist, with
 the full-load window from 658.6 to 133,899.7 ns and the idle window (no
 burst, clocks running) from 156,476.2 to 176,476.2 ns, and the activity
-annotates all 409,316 pins. The IR figures are from the sign-off of run r33 with 6 mW per SRAM. The chip
+annotates all 409,531 pins. The IR figures are from the sign-off of run r42 with 6 mW per SRAM. The chip
 must hold its own share of the 3% limit on each rail above the block's pins.
 
 Reserved tracks and rules
@@ -294,20 +290,16 @@ ss_100C_1v60 and hold at ff_n40C_1v95.
 Open items
 ----------
 
-- These views are those of run r33. Run r41 of a later commit passes setup
-  (+0.048 ns) and hold, with 63 slew results, two antenna nets and 6
-  routing-check results left, but wrote no views (its records give the
-  figures).
-- Setup misses by 0.068 ns at ss on one endpoint in run r33. Hold
-  (+0.081 ns) and the port skews are met. The clock skew at ss and the
-  insertion delay above miss the block's limits. The models carry the block's own slack at each
+- These views are those of run r42, which is not signed off. Setup
+  (+0.033 ns at ss) and hold (+0.075 ns at ff) pass, and the routing check,
+  DRC and LVS pass. The clock skew at ss and the insertion delay above
+  miss the block's limits. The models carry the block's own slack at each
   corner.
 - The pins carry no antenna values (ANTENNAGATEAREA, ANTENNADIFFAREA) in the
   abstract, so the chip's antenna check sees no gate behind them.
-- The routed block keeps 28 routing-check results and 25 DRC results at
-  the SRAM pin faces and three antenna nets at SRAM input pins (run r33).
-  LVS passes. Slew exceeds 1 ns at 214 pins at ss, and two wire buffers
-  on scan_en branches exceed their capacitance limit in shift.
+- The routed block keeps one antenna net at addr0[5] of metric bank 1, a
+  met3 pin in the middle of the bank's north face, and slew over 1 ns at 62
+  pins at ss, the worst 1.296 ns on a clk trunk (run r42).
 - The SRAM Liberty is typical at every corner, and the constraints derate its
   delays by 10% either way instead.
 - The port budgets name a register pin of the block (``-reference_pin``) and
@@ -319,14 +311,14 @@ Figures of the delivered run
 
 .. image:: abstract.png
 
-The abstract of r33 as written by ``make handoff``.
+The abstract of r42 as written by ``make handoff``.
 
 ====================================  ==============================================================
 item                                  value
 ====================================  ==============================================================
-run and commit                        r33, ``RUN=r33 make signoff`` from ``ff9f593``
-database                              6_final.odb of r33
-GDS size, raw and compressed          180,469,458 and 23,857,692 bytes
+run and commit                        r42, ``RUN=r42 make signoff`` from ``c7ea4e2``
+database                              6_final.odb of r42
+GDS size, raw and compressed          180,571,776 and 23,880,957 bytes
 signal pins, west, south, east        36, 103, 20
 met5 straps, VDD and VSS              38 and 38
 obstruction rectangles, met2 to met4  207, 59, 1,558

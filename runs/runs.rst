@@ -50,6 +50,7 @@ r38    fe0d4b4     cut resistances in the extraction        global rt.   not rea
 r39    c22b246     release run, stopped by hand             placement    not read    -        -          not run   not run     not read
 r40    ff9f593     trims chosen on r33's extraction         sign-off db  not read    -        -          -         -           -
 r41    ed42313     judged third ECO round, release run      sign-off     +0.048      0        +0.076     0         7 (DRT)     0.976 final
+r42    c7ea4e2     met4 pin patches, release run            sign-off     +0.033      0        +0.075     0         7 (DRT)     0.975 final
 r43    c7ea4e2     met4 patches at SRAM pins, r41 db        final db     not read    -        -          -         0 NS (DRT)  -
 r44    b78605b     antenna repairs on r41's ECO database    ECO db       not read    -        -          -         6 (DRT)     -
 r45    a84cdd4     met1 margin routes, r41's ECO database   ECO db       not read    -        -          -         6 (DRT)     -
@@ -69,7 +70,7 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r31_eco_electrical.rst``, ``r32_clock_trunks.rst``, ``r33_release.rst``,
 ``r34_antenna_buffers.rst`` (r34 and r35), ``r36_face_tracks.rst``,
 ``r38_global_route.rst`` (r37 and r38), ``r40_trim_choice.rst``,
-``r41_release.rst`` (r39 and r41), ``r43_pin_patches.rst``,
+``r41_release.rst`` (r39 and r41), ``r42_release.rst``, ``r43_pin_patches.rst``,
 ``r44_antenna_trials.rst`` (r44 and r45), ``r46_clock_relays.rst``.
 
 Own checks

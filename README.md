@@ -13,56 +13,53 @@ banks. The configuration registers are on an APB port with its own clock.
 
 ![layout](doc/layout.png)
 
-The picture shows the routed block of run r41 from its GDS, with the seven
+The picture shows the routed block of run r42 from its GDS, with the seven
 SRAM macros in red.
 
 ## Status
 
-The block is not signed off. Run r41 is `RUN=r41 THREADS=12 make signoff`
-on a clean clone of commit `ed42313`, run end to end without a stop
-(`runs/r41_release.rst`). It gave SIGNOFF FAIL with 17 checks passed. Setup
-and hold pass at every corner (+0.048 ns and +0.076 ns), for the first
-time in a release run, after a third ECO round that the ECO's judgement of
-its second round called for. The router's markers fell from 32 to 7 and the
-sign-off's routing results from 28 to 6, with no met4 spacing result left,
-once the met4 tracks beside the bank faces were blocked.
+The block is not signed off. Run r42 is `RUN=r42 THREADS=12 make signoff`
+on a clean clone, fast-forwarded from `b78605b` to `c7ea4e2` before its
+route stage (`runs/r42_release.rst`). It gave SIGNOFF FAIL with 18 checks
+passed, and nine more failed only on pending rows that the run made stale:
+rtl, structure, crossings, equiv, gatesim, power and ir read the final
+netlist and pass, and routing and drc pass with no result once the met4
+patches go over the SRAM pins that a face-line wire ends in. LVS passes.
+Three groups stay open: one antenna net, slew over 1 ns at 62 pins at ss,
+and rebuilt, since the views committed before the run were r33's. The
+views in `handoff/` are now those of r42. Release 1.0 (tag `v1.0`) remains
+the design of `b5f13e4` with the records of r20.
 
-Two faults of the flow, both fixed in `efe1aff`, kept part of r41's
-sign-off from running. The name fix has not yet been through a run, and the
-hand-off fix ran to its end on r41's database after the run. The ECO named its antenna buffers
-from a stem that begins with a digit, so no Verilog parser read the final
-netlist, and rtl, structure, crossings, equiv, gatesim, power and ir
-stopped with an error, as did the scan shift and four-state simulations.
-The hand-off stopped on the obstructions beside the bank faces, so r41 has
-no views and no idle-power figure. The committed views in `handoff/` are
-still those of r33. Release 1.0 (tag `v1.0`) remains the design of
-`b5f13e4` with the records of r20.
+The commits after r42 (`a84cdd4` and later) add the ECO's met1 margin routes
+for antenna nets at SRAM pins on the core edge, tried on r41's database
+(trial r45, no antenna net), and the records of r42 to r46. They have not
+been through a release run.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | passes (+0.048 ns), extracted | r41 sign-off |
-| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.076 ns) | r41 sign-off |
-| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r41 |
+| core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | passes (+0.033 ns), extracted | r42 sign-off |
+| hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.075 ns) | r42 sign-off |
+| cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r42 |
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
-| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die | floorplan check, r41 |
-| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r41 sign-off |
-| clock skew | at most 0.6 ns | 0.717 ns at ss, 0.294 ns at ff (clk); pclk 0.141 ns at ss | r41 final database, `scripts/clock_report.tcl` with the hand-off's corner extractions, read after the run |
-| clock insertion delay | at most 3.5 ns | 4.252 ns at ss, 1.556 ns at ff | r41, same |
-| clk port skew and clock pin slew | sign-off clocks check | passes | r41 sign-off |
-| idle standard-cell power | at most 15% of full load | 6.9% (5.981 mW idle, 86.973 mW full load, tt_025C_1v80) on the final report's extraction; not run in r41 | r33, `scripts/idle_power.sh -s` on the final netlist |
-| static IR drop | 3% per rail | 0.99% VDD, 0.98% VSS, 6 mW per SRAM; could not run in r41 | r33 sign-off |
-| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops); could not run in r41 | r33, `scripts/scan_shift.sh` |
-| global route | no overflow | none in the main route; the incremental routes of two ECO rounds finish with congestion, so `-allow_congestion` stays | r41 |
-| detailed route, DRC, LVS | none | 7 router markers after the main route; routing check 6 NS_Metal results, DRC 12 m4.1, all at SRAM faces; LVS passes | r41 sign-off |
-| antennas | none | 2 nets at SRAM address pins on met3, antenna-buffer nets of the third ECO round | r41 sign-off |
-| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 63 pins at ss (worst 1.302 ns), no capacitance result | r41 sign-off |
+| starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die | floorplan check, r42 |
+| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r42 sign-off |
+| clock skew | at most 0.6 ns | 0.709 ns at ss, 0.289 ns at ff (clk); pclk 0.141 ns at ss | r42 final database, `scripts/clock_report.tcl` with the hand-off's corner extractions |
+| clock insertion delay | at most 3.5 ns | 4.247 ns at ss, 1.556 ns at ff | r42, same |
+| clk port skew and clock pin slew | sign-off clocks check | passes | r42 sign-off |
+| idle standard-cell power | at most 15% of full load | 6.9% (5.936 mW idle, 86.339 mW full load, tt_025C_1v80) on the hand-off's typical extraction, every pin annotated | r42, `scripts/idle_power.sh -s` on the final netlist |
+| static IR drop | 3% per rail | 0.99% (17.8 mV) worst rail, 6 mW per SRAM | r42 sign-off |
+| scan | eight balanced chains | shift simulation passes through the eight chains of the final netlist (10,697 flip-flops, 1,337 or 1,338 a chain); the four-state simulation passes | r42, `scripts/scan_shift.sh`, `scripts/fourstate.sh` |
+| global route | no overflow | none in the main route; the incremental routes of the ECO finish with congestion, so `-allow_congestion` stays | r42 |
+| detailed route, DRC, LVS | none | 7 router markers after the main route, 6 after the ECO, all NS_Metal at the SRAM pins that the patches cover; routing check, DRC and LVS pass | r42 sign-off |
+| antennas | none | 1 net, the last antenna buffer's net into addr0[5] of metric bank 1 on met3 (5,002 against 2,956) | r42 sign-off |
+| slew and capacitance | Liberty and SDC limits | slew over 1 ns at 62 pins at ss (worst 1.296 ns), no capacitance result | r42 sign-off |
 
 Flow figures come from the runs in `runs/runs.rst`, each with its commit.
 They are estimates from placement or global-route parasitics, and the SRAMs
 have typical-only timing views. Slack marked sign-off is from extracted
 parasitics with the SRAMs' typical views, so it is an estimate too. The
-bench and mutant figures are from the sign-off of r41 and from CI.
+bench and mutant figures are from the sign-off of r42 and from CI.
 
 The design is flat, so the timing that `signoff` reports for `cpm_detector`
 is the flat timing of the block.
@@ -73,29 +70,30 @@ table (`doc/design_review.rst`), the verification notes
 (`doc/verification.rst`), the bit-true model (`model/`), the RTL (`rtl/`,
 LANES = 3), the testbench (`tb/`, eleven runs, all passing), the mode
 constraints (`constraints/`), the flow scripts for every stage (`flow/`),
-and the hand-off views of r33 (`handoff/`, `doc/integration.rst`), written
-from a database that is not signed off. In r41 the sign-off checks lock,
-design, bench, size, coverage, grid, placement, macros, mutants,
-parasitics, corners, constrained, sdc, clocks, exceptions, lvs and goals
-passed on the routed design, and slack in 45 of its 46 items (the 46th is
-its pending row, which setup no longer needs).
+and the hand-off views of r42 (`handoff/`, `doc/integration.rst`), written
+from a database that is not signed off. In r42 the sign-off checks lock,
+design, bench, size, coverage, placement, grid, mutants, macros,
+parasitics, slack, corners, exceptions, clocks, constrained, sdc, lvs and
+goals passed, and rtl, structure, crossings, equiv, gatesim, power, ir,
+routing and drc passed every item but their stale pending rows, which are
+now removed.
 
-Open, by class (figures of r41, `signoff/pending`):
-- netlist checks: rtl, structure, crossings, equiv, gatesim, power and ir,
-  and the scan shift and four-state simulations, could not read r41's final
-  netlist (fixed in `efe1aff`, not yet run; all passed in r33);
-- clocks: skew (0.717 ns at ss) and insertion delay (4.252 ns). Single trim
-  cells cannot balance the regions much below 0.63 ns (trial r40), the far
-  regions pass nine stages, and trunk shapes stay below met3 (review row
-  D27, 19,466 of 30,469 in r41);
-- electrical: 63 slew results at ss, left by the diodes and routes of the
-  last ECO round (review row D34);
-- antennas: two antenna-buffer nets of the last ECO round at SRAM address
-  pins; the ECO's judgement of its last round does not read antennas;
-- layout and decks: 6 NS_Metal results and 12 m4.1 results at SRAM clock
-  and tied pins, each reached by a met4 wire centred on the macro's face
-  line (review row D24);
-- rebuilt: no views of r41, so the sign-off compares the views of r33;
+Open, by class (figures of r42, `signoff/pending`):
+- clocks: skew (0.709 ns at ss) and insertion delay (4.247 ns). Single trim
+  cells cannot balance the regions much below 0.63 ns (trial r40), relay
+  buffers on the long trunks make the latest sink later (trial r46), the
+  far regions pass nine stages, and trunk shapes stay below met3 (review
+  row D27, 19,472 of 30,468 in r42);
+- electrical: 62 slew results at ss, left by the diodes and routes of the
+  last ECO round and by the long clk launch trunks (review rows D27, D34);
+- antennas: one antenna-buffer net at addr0[5] of metric bank 1, a mid-face
+  pin on the core edge (review row D36); the margin routes of `a84cdd4`
+  closed both such nets of r41 in trial r45 and await a release run;
+- rebuilt: the views committed before r42 were r33's; the views of r42 are
+  now committed, and a release run of the commit that carries them must
+  write the same views for the group to pass, which the margin routes
+  after r42 may change;
+- global route: the ECO's incremental routes still need `-allow_congestion`;
 - verification: three mutants survive the bench (`read0_issued` of metric
   bank 3 and forward-metric RAM 0 stuck at 1, `u_metric_queue.busy` never
   reset), each equivalent at the ports for the reason in

@@ -7,8 +7,8 @@ clock-tree stage ran and before the route stage began. That commit changes
 only the ECO target of the Makefile and adds ``flow/scripts/pin_patches.tcl``,
 so the stages before the route stage had the same inputs in both commits,
 and the route, ECO, GDS, hand-off and sign-off ran the scripts of
-``c7ea4e2``. Three trials at three threads ran beside it (r43 to r46), and
-the ECO took 2 h 45 min against r41's 2 h 20 min.
+``c7ea4e2``. Trials r43 to r46 ran at three threads beside it, and the
+ECO took 2 h 45 min against r41's 2 h 20 min.
 
 .. code-block:: text
 

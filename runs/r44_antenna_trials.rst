@@ -38,6 +38,11 @@ the legalization that made room for them moved an earlier antenna buffer,
 whose net into addr0[6] was routed again at 4,425. The router finished
 each trial with the six markers that the database already had.
 
+A third trial, ``repair_antennas -jumper_only`` on the same database, found
+the two violations (GRT-0012) and reported no jumper before it was stopped
+in its detailed route to make room for the diode trial, so its result was
+not read.
+
 Neither change went into the flow. With the buffers of the flow these are
 three different repairs that leave the north-face address pins over the
 ratio, and the limiting cause is the floorplan: a pin in the middle of a

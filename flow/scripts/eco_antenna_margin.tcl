@@ -28,8 +28,7 @@ set core [$block getCoreArea]
 set grid [$block getGCellGrid]
 set xs [$grid getGridX]
 set ys [$grid getGridY]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gcell [expr {[lindex $ys 1] - [lindex $ys 0]}]
 set margin_nets 0
 foreach name [antenna_pins $report] {

@@ -136,7 +136,7 @@ carry the insertion delay in their arcs with the source latency set to 0, so
 the chip adds only the latency up to the block's clock pins.
 
 The insertion delay that the chip must balance against, over every register
-and SRAM clock pin of the final database of run r47, with the hand-off SPEF
+and SRAM clock pin of the final database of runs r47 and r50, with the hand-off SPEF
 of each corner (``scripts/clock_report.tcl``):
 
 =====  ============  ========  =========  ========  =========
@@ -203,7 +203,7 @@ load                        figure
 ==========================  ==================================================
 SRAMs                       6 mW each, 42 mW for the seven
 standard cells, full load   86.331 mW at tt_025C_1v80, final netlist with
-                            its SPEF (run r47, scripts/idle_power.sh)
+                            its SPEF (run r50, scripts/idle_power.sh)
 standard cells, idle        5.935 mW (6.9%, limit 15%), same netlist
 static IR drop, VDD         0.99% (17.8 mV) worst, at metric bank 2's supply
                             pins (1,192.7, 363.5 um), 76 source points
@@ -214,7 +214,7 @@ static IR drop, VSS         0.98% (17.6 mV) worst, at metric bank 2's ground
 The power figures replay the bench's workload into the final netlist, with
 the full-load window from 658.6 to 133,899.7 ns and the idle window (no
 burst, clocks running) from 156,476.2 to 176,476.2 ns, and the activity
-annotates all 409,496 pins. The IR figures are from the sign-off of run r47 with 6 mW per SRAM. The chip
+annotates all 409,496 pins. The IR figures are from the sign-off of run r50 with 6 mW per SRAM. The chip
 must hold its own share of the 3% limit on each rail above the block's pins.
 
 Reserved tracks and rules
@@ -290,7 +290,8 @@ ss_100C_1v60 and hold at ff_n40C_1v95.
 Open items
 ----------
 
-- These views are those of run r47, which is not signed off. Setup
+- These views are those of run r47, which r50 wrote again byte for byte,
+  and neither run is signed off. Setup
   (+0.032 ns at ss) and hold (+0.075 ns at ff) pass, and the routing check,
   DRC and LVS pass. The clock skew at ss and the insertion delay above
   miss the block's limits. The models carry the block's own slack at each
@@ -298,7 +299,7 @@ Open items
 - The pins carry no antenna values (ANTENNAGATEAREA, ANTENNADIFFAREA) in the
   abstract, so the chip's antenna check sees no gate behind them.
 - The routed block has no antenna net, and slew over 1 ns at 62 pins at
-  ss, the worst 1.31 ns on a clk trunk (run r47).
+  ss, the worst 1.31 ns on a clk trunk (runs r47 and r50).
 - The SRAM Liberty is typical at every corner, and the constraints derate its
   delays by 10% either way instead.
 - The port budgets name a register pin of the block (``-reference_pin``) and
@@ -310,14 +311,14 @@ Figures of the delivered run
 
 .. image:: abstract.png
 
-The abstract of r47 as written by ``make handoff``.
+The abstract of r47 and r50 as written by ``make handoff``.
 
 ====================================  ==============================================================
 item                                  value
 ====================================  ==============================================================
-run and commit                        r47, ``RUN=r47 make signoff`` from ``c0a7794``; views written from its database by ``make handoff`` of ``90f8e4d``
-database                              6_final.odb of r47
-GDS size, raw and compressed          180,570,036 and 23,884,299 bytes
+run and commit                        r50, ``RUN=r50 make signoff`` from ``a8b6bd6``, whose views equal those written from r47's database (``c0a7794``) by ``make handoff`` of ``90f8e4d``
+database                              6_final.odb of r50
+GDS size, raw and compressed          180,570,036 and 23,884,292 bytes
 signal pins, west, south, east        36, 103, 20
 met5 straps, VDD and VSS              38 and 38
 obstruction rectangles, met2 to met4  207, 59, 1,558

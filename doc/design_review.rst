@@ -311,3 +311,8 @@ Faults found since
      - An SRAM met3 pin in the middle of a face on the core edge is at least 156 um from any row, so the net of its antenna buffer runs that far on met3 along the die margin and stays over the met3 side-area ratio (r41: addr0[5] of forward-metric RAM 0 and metric bank 1, 3,197 and 5,002 against 2,956). More diodes or a buf_16 buffer moved the excess to neighbouring nets.
      - Such a net is guided along the margin on met1 and rises to met3 only in the pin's gcell, so no long met3 is joined to the gate when met3 is etched.
      - Trials r44 and r45 on r41's ECO database: no antenna net with the margin routes (runs/r44_antenna_trials.rst, commit a84cdd4); r42 without the step kept one such net, at metric bank 1. Run r47: one margin route in each ECO round (addr0[2], addr0[4] and addr0[5] of metric bank 1), no antenna net at sign-off (runs/r47_release.rst).
+   * - D37
+     - moderate
+     - The ECO session reads the extractions and estimates no parasitics, so repair_design judges every net by the wire load model (EST-0027). A routed net over the slew limit on the extraction passes it unchanged, and the resize step after it finds no stronger cell for a driver at its largest size (r47: 62 slew pins after the last round, on six signal nets behind an sdfrbp_2, an a221oi_4, a clkbuf_8 and three buf_16, on the port scan_out[3] behind a buf_6, which the step did not read, and on two clk launch trunks).
+     - Before repair_design each signal net over a limit on the extraction, port nets included, takes the next drive strength, a buf_8 beside a logic driver, or a buf_8 halfway to the farther half of a buffer driver's loads. The two clk launch trunks stay open (row D27).
+     - Trial r51 on r47's last ECO database: the signal nets and the port close, with 4 slew pins left on the two trunks (runs/r51_eco_slew_mending.rst). No release run has used the step yet.

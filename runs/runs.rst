@@ -58,6 +58,8 @@ r46    9eb3882     relays on clk trunks beyond 1,000 um     clock tree   +0.031 
 r47    c0a7794     met1 margin routes, release run          sign-off     +0.032      0        +0.075     0         7 (DRT)     0.975 final
 r48    c0a7794     clk trees of seven stages, variant e     clock tree   +0.038      0        +0.136     not run   not run     not read
 r49    a4c8862     clock trunks routed in detail alone      detail rt.   not read    -        -          -         0 (trunks)  -
+r50    a8b6bd6     views of r47 committed, release run      sign-off     +0.032      0        +0.075     0         7 (DRT)     0.975 final
+r51    a8b6bd6     ECO step for nets over the limits        ECO db       +0.109      0        +0.085     -         6 (DRT)     -
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
@@ -75,7 +77,8 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r38_global_route.rst`` (r37 and r38), ``r40_trim_choice.rst``,
 ``r41_release.rst`` (r39 and r41), ``r42_release.rst``, ``r43_pin_patches.rst``,
 ``r44_antenna_trials.rst`` (r44 and r45), ``r46_clock_relays.rst``,
-``r47_release.rst``, ``r48_clock_stages.rst``, ``r49_trunk_detail_route.rst``.
+``r47_release.rst``, ``r48_clock_stages.rst``, ``r49_trunk_detail_route.rst``,
+``r50_release.rst``, ``r51_eco_slew_mending.rst``.
 
 Own checks
 ----------

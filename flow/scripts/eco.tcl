@@ -49,56 +49,160 @@ foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 set before [cell_states]
 
 global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# nets over the limits on the extraction
+# repair_design judges every net by its own estimate, which in this session
+# is the wire load model (EST-0027), so a routed net over a limit on the
+# extraction passed it unchanged in every round (r47: owner_warmup[3] at
+# 1.09 ns behind an sdfrbp_2, three buf_16 nets of 0.9 to 1.2 mm at up to
+# 1.06 ns). These nets are mended first, while the extraction still stands.
+# A driver takes the next drive strength, which also sends its nets to the
+# global router again. Where none is left, a logic driver gets a buf_8 beside
+# it for all of its loads, and a buffer driver hands the loads beyond half its
+# reach to a buf_8 halfway out to them, which halves the wire that each
+# driver sees.
+proc db_point {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x y
+  return [list $x $y]
+}
+
+proc stronger_master {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match *clk* $master] || ![regexp {^(.*)_([0-9]+)$} $master -> base drive]} { return "" }
+  set choice ""
+  foreach candidate [get_lib_cells */${base}_*] {
+    set candidate [get_name $candidate]
+    set size [lindex [split $candidate _] end]
+    if {$size <= $drive || ($choice ne "" && $size >= [lindex $choice 1])} continue
+    set allowed 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $candidate]} { set allowed 0 }
+    }
+    if {$allowed} { set choice [list $candidate $size] }
+  }
+  return [lindex $choice 0]
+}
+
+# A new buffer that falls on an SRAM or its channel is put outside both, on
+# the nearest side, since the channels hold the SRAM pin routes (trial r51: a
+# clock relay that the legalizer moved to metric bank 3's face was reached by
+# 1,252 um of met1 and met2).
+proc clear_of_macros {x y} {
+  set block [ord::get_db_block]
+  set halo [expr {50 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] - $halo}]
+    set x_high [expr {[$box xMax] + $halo}]
+    set y_low [expr {[$box yMin] - $halo}]
+    set y_high [expr {[$box yMax] + $halo}]
+    if {$x <= $x_low || $x >= $x_high || $y <= $y_low || $y >= $y_high} continue
+    set options {}
+    if {$x_low > [$core xMin]} { lappend options [list [expr {$x - $x_low}] $x_low $y] }
+    if {$x_high < [$core xMax]} { lappend options [list [expr {$x_high - $x}] $x_high $y] }
+    if {$y_low > [$core yMin]} { lappend options [list [expr {$y - $y_low}] $x $y_low] }
+    if {$y_high < [$core yMax]} { lappend options [list [expr {$y_high - $y}] $x $y_high] }
+    lassign [lindex [lsort -real -index 0 $options] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators -format end
+set violators [sta::redirect_string_end]
+set over_nets {}
+foreach line [split $violators "\n"] {
+  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+  } else {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]]} continue
+    set db_net [$port getNet]
+    set iterm [lindex [$db_net getITerms] 0]
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $db_net eq "NULL"} continue
+  dict set over_nets [$db_net getName] $net
+}
+
+set resized 0
+set buffered 0
+dict for {net_name net} $over_nets {
+  set db_net [$block findNet $net_name]
+  set driver ""
+  set loads {}
+  foreach net_pin [get_pins -of_objects $net] {
+    if {[sta::sta_to_db_pin $net_pin] eq "NULL"} continue
+    if {[get_property $net_pin direction] eq "output"} { set driver $net_pin } else { lappend loads $net_pin }
+  }
+  if {$driver eq ""} continue
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [db_point $driver] driver_x driver_y
+
+  # The clk launch trunks over the limit are left to the clock tree. A relay
+  # closes their slew but puts about 0.6 ns of cell delay at ss on the latest
+  # region, and a trunk routed again here drops to met1 and met2 at the mouth
+  # (trial r51).
+  if {[$db_net getSigType] ne "SIGNAL"} continue
+  set stronger [stronger_master $inst]
+  if {$stronger ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr resized
+    continue
+  }
+  if {![llength $loads]} continue
+  if {![string match *buf* [[$inst getMaster] getName]]} {
+    set moved $loads
+    set x $driver_x
+    set y $driver_y
+  } else {
+    set reach 0
+    foreach load $loads {
+      lassign [db_point $load] x y
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    set moved {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [db_point $load] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach / 2.0} continue
+      lappend moved $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {[llength $moved]} {
+      lassign [clear_of_macros [expr {($driver_x + $sum_x / [llength $moved]) / 2.0}] \
+        [expr {($driver_y + $sum_y / [llength $moved]) / 2.0}]] x y
+    } else {
+      set moved $loads
+      set x $driver_x
+      set y $driver_y
+    }
+  }
+  set name eco_slew_buffer_[incr buffered]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $moved -buffer_name $name \
+    -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+utl::info FLW 987 "[dict size $over_nets] nets over the limits on the extraction: $resized drivers take a stronger cell, $buffered take a buffer"
 
 # functional repair
 # scan_en and test_mode lose their case values for the electrical repair
 # alone, as scan_en does in the clock-tree stage, since the gate copies, scan
-# flops and test muxes on their nets are timed in shift mode. The repair
-# judges a net that it buffers by its Steiner tree, which reads short of the
-# extracted wire, so it works to margins (r28 left 22 nets between 1.00 and
-# 1.12 ns of slew).
-unset_case_analysis [get_ports {scan_en test_mode}]
+# flops and test muxes on their nets are timed in shift mode, and so are the
+# nets mended above. The repair judges a net that it buffers by its own
+# estimate, which reads short of the extracted wire, so it works to margins
+# (r28 left 22 nets between 1.00 and 1.12 ns of slew).
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# nets over the limits on the extraction
-# A signal net that the repair left over a limit runs far beyond its Steiner
-# tree (net11294 in r28: 630 um of pins, 1.99 ns). Its driver takes the next
-# drive strength, which also sends the net to the global router again.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators -format end
-set violators [sta::redirect_string_end]
-set resized {}
-foreach line [split $violators "\n"] {
-  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[dict exists $resized [$inst getName]] || [string match *clk* $master]} continue
-    if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} continue
-    set choice ""
-    foreach candidate [get_lib_cells */${base}_*] {
-      set candidate [get_name $candidate]
-      set size [lindex [split $candidate _] end]
-      if {$size <= $drive || ($choice ne "" && $size >= [lindex $choice 1])} continue
-      set allowed 1
-      foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $candidate]} { set allowed 0 }
-      }
-      if {$allowed} { set choice [list $candidate $size] }
-    }
-    if {$choice ne ""} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
-      dict set resized [$inst getName] $master
-    }
-  }
-}
-utl::info FLW 987 "[dict size $resized] drivers of nets over the limits on the extraction take a stronger cell"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

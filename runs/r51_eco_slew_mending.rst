@@ -2,8 +2,8 @@ r51: nets over the slew limit mended in the ECO
 ===============================================
 
 r47 and r50 end with 62 pins over the 1 ns slew limit at ss in both modes,
-on eight nets. The ECO's judgement of its last round reads the same pins,
-so the round repaired none of them. Its log shows why:
+on eight nets and the port scan_out[3]. The ECO's judgement of its last round reads the same pins,
+so the round repaired none of them. Its log (r47 and r50 alike) shows why:
 
 .. code-block:: text
 
@@ -47,13 +47,14 @@ takes the next drive strength where there is one. Otherwise a logic driver
 gets a buf_8 beside it for all of its loads, and a buffer driver hands the
 loads beyond half its reach to a buf_8 halfway out to them. A new buffer
 that would fall on an SRAM or within 50 um of it is put outside, on the
-nearest side. Port loads are read through the port's net.
+nearest side. A pin reported at a port is read through the port's net.
 
 Three ways of treating the two clk launch trunks were tried with it. Each
-trial is one more ECO round (``eco.tcl`` of a scratch clone at three
-threads) on r47's ``5_2_eco_3.odb`` with r47's extraction of it, followed by
+trial is one more ECO round (``eco.tcl`` of a scratch clone) on r47's
+``5_2_eco_3.odb`` with r47's extraction of it, followed by
 the extraction at three corners, the judgement and ``scripts/clock_report.tcl``
-on the result. A to C ran beside the release run r50.
+on the result, all at three threads. A to C ran beside the release run
+r50.
 
 * A: a clkbuf_16 relay on each trunk, halfway between driver and load.
   The step then read 8 nets (the port net not yet), and the legalizer moved
@@ -62,8 +63,9 @@ on the result. A to C ran beside the release run r50.
   the port net read (9 nets: 1 driver resized, 6 buffers, 2 relays).
 * C: no relay; the trunks' wires are taken off and their loads joined
   again, so that the incremental route lays them out afresh.
-* D: the step as committed, which leaves the clock nets alone. It ran at
-  eight threads once r50 had left the cores, A to C at three.
+* D: the step as committed, which leaves the clock nets alone. Its ECO
+  round and judgement ran at eight threads, once r50 had reached its
+  sign-off.
 
 Results
 -------

@@ -3,7 +3,9 @@ r51: nets over the slew limit mended in the ECO
 
 r47 and r50 end with 62 pins over the 1 ns slew limit at ss in both modes,
 on eight nets and the port scan_out[3]. The ECO's judgement of its last round reads the same pins,
-so the round repaired none of them. Its log (r47 and r50 alike) shows why:
+and the round's own report at its start already lists the worst of them
+(clock_region_4794/A, the output of owner_warmup[3], scan_out[3]), so the
+round repaired none of these. Its log (r47 and r50 alike) shows why:
 
 .. code-block:: text
 
@@ -87,9 +89,10 @@ The r47 column is the release run's own judgement of its last round, and
 reads the same clock figures as r47's final report.
 
 The signal nets close in both A and B. The relays close the trunks' slew
-(0.45 and 0.35 ns at the region buffers in B) but make the latest sink
+(0.46 and 0.35 ns at the region buffers in B) but make the latest sink
 later. The latest sink at ss, ``u_correlator_bank.sym_z[330]``, lies under
-trunk 4826, whose trim cell is already the fastest candidate (clkbuf_4),
+trunk 4826 (its clock path read back through the database: tap, node,
+region 4794, launch 4826, front-end gate copy, trim 5560, root), whose trim cell is already the fastest candidate (clkbuf_4),
 and a clkbuf_16 at ss takes 0.626 ns with 0.55 ns of input slew and
 0.197 pF (``report_dcalc`` in B), far more than the trunk's wire delay that
 the relay saves. This agrees with trial r46 at the clock-tree stage. The
@@ -110,7 +113,9 @@ trunks' region buffer inputs and their diodes, at the r47 figures, and the
 clock figures move by at most 0.007 ns. Setup and hold equal C's.
 
 The step is committed as in D. The trunks stay in the electrical miss with
-their cause, the met2 at the mouth (review rows D27 and D37), since a relay
+their cause, the met2 they carry (566 and 418 um; 4826's longest segment,
+485 um, runs up the mouth at x 1,401.85 um in r50's routed-DEF check), see
+review rows D27 and D37, since a relay
 costs the latest region more than its slew is worth to the clock targets.
 
 Not run: the sign-off on any trial database, the routed-DEF check of the

@@ -148,8 +148,7 @@ dict for {net_name net} $over_nets {
 
   # The clk launch trunks over the limit are left to the clock tree. A relay
   # closes their slew but puts about 0.6 ns of cell delay at ss on the latest
-  # region, and a trunk routed again here drops to met1 and met2 at the mouth
-  # (trial r51).
+  # region, and a trunk routed again here keeps its met2 (trial r51).
   if {[$db_net getSigType] ne "SIGNAL"} continue
   set stronger [stronger_master $inst]
   if {$stronger ne ""} {

@@ -94,8 +94,8 @@ Open, by class (figures of r50, `signoff/pending`):
   the ECO kept their met2 at the mouth (trial r51);
 - electrical: 62 slew results at ss. The ECO step of trial r51 mends 58 of
   them; the other 4 are the region buffer inputs and diodes at the ends of
-  the two longest clk launch trunks, whose met2 at the mouth sets their
-  slew (review rows D27, D34, D37);
+  the two longest clk launch trunks, which carry 566 and 418 um of met2,
+  most of it at the mouth for trunk 4826 (review rows D27, D34, D37);
 - rebuilt: the committed views are r50's, and the ECO step changes the
   routed database, so the next release run writes other views until they
   are committed from it;

@@ -91,7 +91,7 @@ Open, by class (figures of r50, `signoff/pending`):
   Launch cells spread along the south edge, the remedy that this points
   to, raised the skew to 0.972 ns at the clock-tree stage in a first
   trial, whose cause was not read. Trunks routed again one at a time in
-  the ECO kept their met2 at the mouth (trial r51);
+  the ECO kept their met2 (trial r51);
 - electrical: 62 slew results at ss. The ECO step of trial r51 mends 58 of
   them; the other 4 are the region buffer inputs and diodes at the ends of
   the two longest clk launch trunks, which carry 566 and 418 um of met2,

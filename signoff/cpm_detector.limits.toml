@@ -1,8 +1,7 @@
 kind = "block"
 kit = "sky130hd"
-# planned size corrected to the first flat synthesis at LANES = 3 (106,275 cells);
-# the ceiling is twice that
-cells = 212000
+# planned size: about 37,000 standard-cell instances
+cells = 37000
 
 [limits]
 ir_drop_pct = 3

@@ -351,7 +351,7 @@ Size
 ~~~~
 
 The first synthesis, with the flow's delay-oriented mapping, gave these
-counts:
+counts (runs r01 and r02):
 
 ======  ===============  =========  ==========================
 LANES   netlist          cells      standard-cell area (mm2)
@@ -362,12 +362,13 @@ LANES   netlist          cells      standard-cell area (mm2)
 3       flat             106,275    0.672
 ======  ===============  =========  ==========================
 
-Three lanes come nearest the planned 37,000 cells, and the block is built
-with LANES = 3 from a flat netlist. The count is about 2.9 times the plan.
-The reference unit (three phasor rotators and 2,432 survivor flip-flops) and
-the branch-metric unit hold most of it, and the sky130hd mapping that meets
-the period builds their multipliers from nand2 and nand3 cells. The netlist
-has 10,869 flip-flops and 286 inserted clock gates.
+The plan is about 37,000 cells, and it is missed. The block is built with
+LANES = 3, the fewest lanes allowed, from a flat netlist, and the size check
+of release run r50 counts 104,484 cells. The reference unit (three phasor
+rotators and 2,432 survivor flip-flops) and the branch-metric lanes hold most
+of them, because the sky130hd mapping that meets the period builds their
+multipliers from nand2 and nand3 cells. The netlist has 10,869 flip-flops and
+286 inserted clock gates.
 
 Outline
 ~~~~~~~

@@ -39,5 +39,5 @@ sdc check, because no port entry gave the drivers, the loads or the shift
 budgets. The sign-off configuration now gives them, and the early run
 passes.
 
-The cell count is above the 111,000 that the sign-off size check allows (1.5
-times the locked 74,000), which led to r02.
+The cell count is above what the sign-off size check allows, which led to
+r02.

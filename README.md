@@ -22,10 +22,11 @@ The block is not signed off. Run r50 is `RUN=r50 THREADS=12 make signoff`
 on a clean clone of `a8b6bd6` (`runs/r50_release.rst`). It gave SIGNOFF
 FAIL with 28 checks passed. The rebuilt group found all eight hand-off
 views equal to the committed ones and failed only on its pending row,
-which is now removed. One group stays open: slew over 1 ns at 62 pins at
-ss (electrical). Routing, DRC and LVS pass. r50 repeated r47 byte for byte
-up to the detailed route and in every figure after it, so the figures
-below hold for both runs. Release 1.0 (tag `v1.0`) remains the design of
+which is now removed. Two groups are open: slew over 1 ns at 62 pins at
+ss (electrical), and the cell count, which misses the plan (size).
+Routing, DRC and LVS pass. r50 repeated r47 byte for byte up to the
+detailed route and in every figure after it, so the figures below hold for
+both runs. Release 1.0 (tag `v1.0`) remains the design of
 `b5f13e4` with the records of r20.
 
 Trial r51 (`runs/r51_eco_slew_mending.rst`) found that 58 of the 62 slew
@@ -43,7 +44,7 @@ the step yet, so the figures below are those of `a8b6bd6`.
 | last sample to last LLR | at most 3,200 cycles | 1,657 (workload), at most 1,122 (one-window train) | bench runs workload, shortest |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
 | starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die | floorplan check, r50 |
-| size | 212,000 cells at most (locked) | 104,484 cells counted by the sign-off size check at LANES = 3 | r50 sign-off |
+| size | about 37,000 cells | 104,484 cells at LANES = 3, missed | r50 sign-off |
 | clock skew | at most 0.6 ns | 0.724 ns at ss, 0.294 ns at ff (clk); pclk 0.141 ns at ss | r50 final database, `scripts/clock_report.tcl` with the hand-off's corner extractions |
 | clock insertion delay | at most 3.5 ns | 4.259 ns at ss, 1.556 ns at ff | r50, same |
 | clk port skew and clock pin slew | sign-off clocks check | passes | r50 sign-off |
@@ -100,6 +101,10 @@ Open, by class (figures of r50, `signoff/pending`):
   routed database, so the next release run writes other views until they
   are committed from it;
 - global route: the ECO's incremental routes still need `-allow_congestion`;
+- size: the reference unit's phasor rotators and survivor flip-flops and
+  the branch-metric lanes' multipliers, built from nand2 and nand3 cells by
+  the sky130hd mapping, hold most of the cells at LANES = 3, the fewest
+  lanes allowed (specification, Size);
 - verification: three mutants survive the bench (`read0_issued` of metric
   bank 3 and forward-metric RAM 0 stuck at 1, `u_metric_queue.busy` never
   reset), each equivalent at the ports for the reason in

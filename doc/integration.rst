@@ -194,7 +194,7 @@ Power
 
 The block has one supply pair, VDD at 1.8 V and VSS, and both are pins on the
 met5 straps. The straps are 1.6 um wide and run east to west across the core
-in pairs 3.4 um apart at a pitch of 102.68 um, one set of pairs counted from
+in pairs 3.4 um apart at a pitch of 102.76 um, one set of pairs counted from
 the south core edge and one from the north edge. They end at the core edge,
 20.24 um inside the die, and are fed at both ends. met5 carries nothing else.
 

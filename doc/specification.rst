@@ -327,7 +327,11 @@ and window ``t - 3`` gets its LLRs while window ``t`` is written. At the end
 of a burst the remaining work runs in three steps at full recursion speed.
 The last LLR follows the last sample by about ``49W + 100`` cycles (1,668 at
 W = 32), against the limit of 3,200. The bench measures 1,657 cycles on the
-workload and at most 1,122 on a train of one-window bursts.
+workload. A long train of one-window bursts at W = 32 settles at 2,159
+cycles when every burst holds 32 symbols and the source is always valid.
+The forward and final recursions of such a burst take longer together than
+the 1,032 cycles from its TLAST to the next, so the train falls behind until
+the least gap holds the source.
 
 Least gap between bursts
 ~~~~~~~~~~~~~~~~~~~~~~~~

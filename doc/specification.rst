@@ -262,9 +262,8 @@ LANES lanes do the 16 MACs of a sample in ``ceil(16 / LANES)`` cycles, as the
 sample arrives, and the 64 branch metrics of a symbol in
 ``ceil(64 / LANES)`` cycles.
 
-The detector is built with LANES = 3. The first synthesis gave 63,500 cells
-at three lanes and 66,700 at four, so three lanes come nearest the planned
-37,000 (see Physical plan).
+The detector is built with LANES = 3, which comes nearest the planned size
+(see Size).
 
 Survivor loop
 ~~~~~~~~~~~~~

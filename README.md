@@ -100,6 +100,9 @@ Open, by class (figures of r50, `signoff/pending`):
 - rebuilt: the committed views are r50's, and the ECO step changes the
   routed database, so the next release run writes other views until they
   are committed from it;
+- abstract: the pins carry no antenna values (ANTENNAGATEAREA,
+  ANTENNADIFFAREA), so the chip's antenna check sees no gate behind them
+  (integration notes, Open items);
 - global route: the ECO's incremental routes still need `-allow_congestion`;
 - size: the reference unit's phasor rotators and survivor flip-flops and
   the branch-metric lanes' multipliers, built from nand2 and nand3 cells by

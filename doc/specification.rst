@@ -236,7 +236,7 @@ the model follows these rules and no timing.
   (LENGTH_ERR). With BURST_LEN at 0 the limit is 65,535 symbols, the range of
   the symbol counter. The samples that follow are discarded without error up
   to and including the next sample with TLAST, and a sample with TUSER among
-  them starts a new burst.
+  them, one with TLAST included, starts a new burst.
 - With BURST_LEN not 0, a burst that ends with fewer symbols for any reason
   also sets LENGTH_ERR.
 - A window whose first sample finds no free metric bank ends the burst with

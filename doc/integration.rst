@@ -181,7 +181,9 @@ Each chain starts at a buffer beside its scan_in port and ends on a flip-flop
 of clk, so scan_out is timed against clk alone in both modes.
 test_mode is held at 1 for the whole test. It routes clk to the APB
 registers, bypasses both reset synchronizers and lets scan_en open every
-clock gate. scan_en at 1 selects shift. Shift and capture both run on clk at
+clock gate. rst_n and presetn then drive the reset pins directly, so they
+must change only while clk is stopped, and their shift-mode budgets carry no
+hold check. scan_en at 1 selects shift. Shift and capture both run on clk at
 40 ns (25 MHz).
 
 The flow writes no chain order file. ``make handoff`` traces every chain in

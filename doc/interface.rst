@@ -211,6 +211,7 @@ Test pins
 
 In functional operation test_mode and scan_en are 0. With test_mode at 1 the
 APB registers are clocked by clk, both reset synchronizers are bypassed from
-their ports, and every clock gate is open while scan_en is 1. scan_en selects
+their ports, and every clock gate is open while scan_en is 1. With test_mode
+at 1, rst_n and presetn must change only while clk is stopped. scan_en selects
 shift in the scan flip-flops. The eight chains run from scan_in[i] to
 scan_out[i] and are balanced to within one flip-flop.

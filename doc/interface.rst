@@ -199,7 +199,8 @@ Stalls
 ------
 
 llr_tready can be low for up to ``56W`` cycles at a time (1,792 at W = 32,
-896 at W = 16) without any loss, with W the window length of the running
+896 at W = 16) without any loss, when it is high for at least ``112W``
+cycles between two such stalls, with W the window length of the running
 burst. A longer stall fills the LLR buffer, the recursions stop, and the
 metric banks are not released. The window whose first sample then finds no
 free bank ends the burst (OVERRUN): the burst's last LLR is the last of the

@@ -165,8 +165,9 @@ two-stage synchronizer on their own clock. The recommended sequence is:
 3. Release rst_n. sample_tready and llr_tvalid are low for the two cycles
    after the release.
 4. Write the settings if other than the reset values. A written value
-   reaches the core within 400 ns (LOAD_PENDING in STATUS). sample_tready
-   stays low until the core holds a complete set (CONFIG_LOADED in STATUS).
+   reaches the core within 400 ns at the rated clocks (LOAD_PENDING in
+   STATUS). sample_tready stays low until the core holds a complete set
+   (CONFIG_LOADED in STATUS).
 5. Offer the first sample of a burst with sample_tuser high.
 
 The outcome of each reset alone is given in the interface specification

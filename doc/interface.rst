@@ -142,8 +142,10 @@ OVERRUN          sticky: a window found no free metric bank
 ===============  ========================================================================
 
 Writing 1 to a sticky bit clears it. An event in the same pclk cycle as the
-write that clears it leaves the bit set. Each core event reaches STATUS within
-24 pclk cycles, and BUSY and BURST_COUNT follow the core within the same time.
+write that clears it leaves the bit set. At the rated clocks (76.8 MHz and
+50 MHz), each core event reaches STATUS within 24 pclk cycles of the clk edge
+that takes the sample that causes it, and BUSY and BURST_COUNT follow the
+core within the same time.
 
 Settings path
 ~~~~~~~~~~~~~
@@ -152,8 +154,8 @@ The register values cross to the core as one complete set by a request and
 acknowledge handshake. A write marks the set as changed. When no transfer is
 in progress, the APB side sends the whole set, and the core takes it into its
 pending copy. LOAD_PENDING is 1 from the write until the core has taken a set
-that holds it, which takes at most 400 ns. The active copy of a burst is the
-pending copy at the burst's first sample.
+that holds it, which takes at most 400 ns at the rated clocks. The active
+copy of a burst is the pending copy at the burst's first sample.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

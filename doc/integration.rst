@@ -160,8 +160,8 @@ two-stage synchronizer on their own clock. The recommended sequence is:
 
 1. Hold rst_n and presetn low with clk and pclk running.
 2. Release presetn. apb_ready stays low for two pclk cycles after the release,
-   and a transfer with its setup phase in the first pclk cycle is held by one
-   or two wait states.
+   and a transfer whose setup phase is sampled at one of the first two rising
+   pclk edges is held by two wait states or one.
 3. Release rst_n. sample_tready and llr_tvalid are low for the two cycles
    after the release.
 4. Write the settings if other than the reset values. A written value

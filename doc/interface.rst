@@ -193,8 +193,9 @@ No port takes a transfer while the logic behind it is in reset: sample_tready
 and llr_tvalid are low while rst_n is asserted and the two cycles after, and
 apb_ready is low while presetn is asserted and the two pclk cycles after its
 release, while the reset synchronizer lets the registers go. An APB transfer
-whose setup phase is in the first pclk cycle after presetn is released is
-held by one or two wait states and then ends normally. A sample offered in
+whose setup phase is sampled at one of the first two rising pclk edges after
+presetn is released is held by two wait states (first edge) or one (second
+edge) and then ends normally. A sample offered in
 the first cycle after rst_n is released waits for CONFIG_LOADED.
 
 Stalls

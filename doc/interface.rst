@@ -112,7 +112,7 @@ address  name          access  fields
 0x010    SCALE         RW      [4:0] METRIC_SHIFT (18), [11:8] LLR_SHIFT (2)
 0x014    STATUS        RO/W1C  [0] CONFIG_LOADED, [1] LOAD_PENDING, [2] BUSY,
                                [8] CFG_ERR, [9] FRAMING_ERR, [10] LENGTH_ERR, [11] OVERRUN
-0x018    BURST_COUNT   RO      [15:0] bursts ended since the core reset
+0x018    BURST_COUNT   RO      [15:0] bursts ended since the core reset, modulo 65,536
 =======  ============  ======  =========================================================
 
 Reset values are in parentheses. H0 and H1 are the numerators of the two

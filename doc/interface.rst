@@ -125,7 +125,7 @@ Legal values are H0 and H1 from 1 to 15, OBS_LEN from 2 to 8 and BCJR_LEN
 from 16 to 32. A write with a field out of range leaves the whole register
 unchanged, sets CFG_ERR and ends with apb_slverr high. A write to ID or
 BURST_COUNT, and any access to another address, ends with apb_slverr high,
-changes nothing and reads 0.
+changes nothing (CFG_ERR included) and reads 0.
 
 STATUS bits:
 

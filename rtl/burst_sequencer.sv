@@ -12,6 +12,8 @@ module burst_sequencer
   input  logic [15:0] burst_symbols,
   output logic        bank_free,
   output logic        start_free,
+  output logic        start_two_free,
+  output logic [5:0]  held_length,
 
   input  logic        mw_valid,
   input  logic [31:0] mw_data,
@@ -336,21 +338,37 @@ module burst_sequencer
   // bank count
   assign banks_used_next = banks_used + {2'd0, bank_reserve} - {2'd0, bank_unreserve} - {2'd0, fi_done};
 
-  // A new burst's second window needs a bank 32W cycles after its first
-  // sample, and the oldest window still held may be two recursions of a longer
-  // window away from its release. A burst therefore starts only with two banks
-  // free.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       banks_used <= '0;
       bank_free <= 1'b1;
-      start_free <= 1'b1;
       busy <= 1'b0;
     end else begin
       banks_used <= banks_used_next;
       bank_free <= banks_used_next != 3'(BANKS);
-      start_free <= banks_used_next < 3'(BANKS - 1);
       busy <= (banks_used != 3'd0) | (record_count != 3'd0) | llr_busy;
+    end
+  end
+
+  // Window k of a new burst needs a bank 32Wk cycles after its first sample,
+  // while a held window is released one to four recursions of up to 16W' + 14
+  // cycles later, W' being the longest window of the held bursts. Three free
+  // banks are always enough. With two free, a burst whose windows are at least
+  // W' long can start, and a shorter one only while the two held windows are
+  // in their final and forward recursions.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_free <= 1'b1;
+      start_two_free <= 1'b1;
+      held_length <= '0;
+    end else begin
+      start_free <= (banks_used < 3'(BANKS - 2)) | ((banks_used == 3'(BANKS - 2)) & fi_run & fw_valid);
+      start_two_free <= banks_used < 3'(BANKS - 1);
+      if (burst_start && (burst_cfg.bcjr_len > held_length)) begin
+        held_length <= burst_cfg.bcjr_len;
+      end else if (!burst_start && banks_used == 3'd0) begin
+        held_length <= '0;
+      end
     end
   end
 

@@ -10,6 +10,7 @@ module cdc_bundle #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             test_mode,
   output logic             dst_take,
   output logic [WIDTH-1:0] dst_data
 );
@@ -17,13 +18,21 @@ module cdc_bundle #(
   logic [WIDTH-1:0] held;
   logic             loaded;
   logic             request;
-  logic             link_rst_n;
+  logic             dst_running;
   logic             acknowledge_seen;
   logic             request_seen;
   logic             request_seen_last;
 
+  // destination reset, seen in the source clock
+  reset_sync u_destination_reset_sync (
+    .clk       (src_clk),
+    .rst_n_in  (dst_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (dst_running)
+  );
+
   // source side
-  assign src_ready = !loaded && !request && !acknowledge_seen;
+  assign src_ready = dst_running && !loaded && !request && !acknowledge_seen;
   assign src_pending = loaded || request;
 
   // no reset, because a source reset must not change the word under a request
@@ -43,12 +52,11 @@ module cdc_bundle #(
     end
   end
 
-  // the request is cleared only when both sides are in reset. A reset on one side alone lets
-  // a transfer in flight finish with the held word.
-  assign link_rst_n = src_rst_n | dst_rst_n;
-
-  always_ff @(posedge src_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // A destination reset drops the transfer in flight and holds the next load until the
+  // destination runs again, so the first word it takes is loaded after its release. A source
+  // reset alone lets a transfer in flight finish with the held word.
+  always_ff @(posedge src_clk or negedge dst_running) begin
+    if (!dst_running) begin
       request <= 1'b0;
     end else if (loaded) begin
       request <= 1'b1;

@@ -88,6 +88,9 @@ module cpm_detector
   // sequencer and metric banks
   logic        bank_free;
   logic        start_free;
+  logic        start_two_free;
+  logic [5:0]  held_length;
+  logic [5:0]  next_bcjr_len;
   logic        wr_en;
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
@@ -241,8 +244,11 @@ module cpm_detector
     .sample_tlast   (sample_tlast),
     .config_loaded  (config_loaded),
     .pending_cfg    (pending_cfg),
+    .next_bcjr_len  (next_bcjr_len),
     .bank_free      (bank_free),
     .start_free     (start_free),
+    .start_two_free (start_two_free),
+    .held_length    (held_length),
     .smp_valid      (smp_valid),
     .smp_first      (smp_first),
     .smp_n          (smp_n),
@@ -335,6 +341,8 @@ module cpm_detector
     .burst_symbols  (burst_symbols),
     .bank_free      (bank_free),
     .start_free     (start_free),
+    .start_two_free (start_two_free),
+    .held_length    (held_length),
     .mw_valid       (mw_valid),
     .mw_data        (mw_data),
     .mw_state       (mw_state),
@@ -526,9 +534,13 @@ module cpm_detector
     .src_pending (settings_pending),
     .dst_clk     (clk),
     .dst_rst_n   (core_rst_n),
+    .test_mode   (test_mode),
     .dst_take    (settings_take),
     .dst_data    (settings_word)
   );
+
+  // the window length that the pending copy holds from the next cycle
+  assign next_bcjr_len = settings_take ? settings_word.bcjr_len : pending_cfg.bcjr_len;
 
   core_config u_core_config (
     .clk            (clk),
@@ -559,6 +571,7 @@ module cpm_detector
     .src_pending (status_pending_unused),
     .dst_clk     (apb_clk),
     .dst_rst_n   (apb_rst_n),
+    .test_mode   (test_mode),
     .dst_take    (status_take),
     .dst_data    (status_word_apb)
   );

@@ -12,8 +12,11 @@ module sample_interface
 
   input  logic        config_loaded,
   input  burst_cfg_t  pending_cfg,
+  input  logic [5:0]  next_bcjr_len,
   input  logic        bank_free,
   input  logic        start_free,
+  input  logic        start_two_free,
+  input  logic [5:0]  held_length,
 
   output logic        smp_valid,
   output logic        smp_first,
@@ -46,6 +49,8 @@ module sample_interface
   burst_cfg_t  active_cfg;
 
   logic        accept;
+  logic        start_ok;
+  logic        start_ok_next;
   logic        window_first;
   logic        open_next;
   logic        discarding_next;
@@ -74,6 +79,12 @@ module sample_interface
   logic        end_stage2;
 
   assign accept = sample_tvalid & ready;
+
+  // A start decided for ready holds when the sample is taken, because the
+  // sequencer's flags only lose free banks through samples taken at least
+  // eight cycles apart, and the window length is that of the next cycle.
+  assign start_ok = start_free | (start_two_free & (pending_cfg.bcjr_len >= held_length));
+  assign start_ok_next = start_free | (start_two_free & (next_bcjr_len >= held_length));
   assign window_first = (sample_index == 2'd0) && (window_position == 6'd0);
   assign this_burst_len = sample_tuser ? pending_cfg.burst_len : active_cfg.burst_len;
 
@@ -110,7 +121,7 @@ module sample_interface
         // A tuser taken while another burst is open may find no bank for a
         // start. The new burst then ends at once with no symbol and is flagged
         // as an overrun.
-        if (start_free) begin
+        if (start_ok) begin
           reserve_now = 1'b1;
           forward = 1'b1;
           window_empty_next = 1'b1;
@@ -192,7 +203,7 @@ module sample_interface
       window_position <= 6'd0;
       window_empty <= 1'b0;
     end else begin
-      ready <= config_loaded && (hold_count_next == 3'd0) && (open_next || discarding_next || start_free);
+      ready <= config_loaded && (hold_count_next == 3'd0) && (open_next || start_ok_next);
       hold_count <= hold_count_next;
       open <= open_next;
       discarding <= discarding_next;
@@ -288,5 +299,8 @@ module sample_interface
   assign smp_cfg = active_cfg;
   assign burst_cfg = active_cfg;
   assign burst_open = open;
+
+  // a first sample with no burst open always finds its banks
+  assert property (@(posedge clk) disable iff (!rst_n) !(accept && sample_tuser && !open && !start_ok));
 
 endmodule

@@ -132,11 +132,18 @@ to = ["u_apb_registers.burst_count", "u_apb_registers.core_busy", "u_apb_registe
 reason = "the held status word is taken into the apb registers only on status_take, the rising edge out of u_status_crossing.u_request_sync, and held cannot change until the handshake is back at idle"
 
 [[crossing]]
-scheme = "other"
-from = ["u_apb_reset_sync.u_release.q", "u_core_reset_sync.u_release.q"]
-to = ["u_status_crossing.request", "u_settings_crossing.request"]
+scheme = "reset"
+from = ["u_core_reset_sync.u_release.q"]
+to = ["u_settings_crossing.u_destination_reset_sync.u_release.first_stage", "u_settings_crossing.u_destination_reset_sync.u_release.q"]
 modes = ["func"]
-reason = "each request is cleared by link_rst_n = src_rst_n | dst_rst_n, which the destination side can release only while the source reset still holds loaded and request at 0, so the input equals the reset value at that release"
+reason = "the core reset clears u_settings_crossing.u_destination_reset_sync asynchronously, and its two stages release it on pclk, where it clears the settings request and holds the next load"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.u_release.q"]
+to = ["u_status_crossing.u_destination_reset_sync.u_release.first_stage", "u_status_crossing.u_destination_reset_sync.u_release.q"]
+modes = ["func"]
+reason = "the apb reset clears u_status_crossing.u_destination_reset_sync asynchronously, and its two stages release it on clk, where it clears the status request and holds the next load"
 
 # hand-off views, committed from the release run by make handoff-commit
 # The manifest is left out, since the GDS and SPEF it lists carry the date

@@ -53,7 +53,7 @@ Plan review
    * - R7
      - serious
      - After a one-symbol last window at W = 32, a burst at W = 8 needed a second bank before any was free.
-     - W is 16 to 32. A burst starts only with two banks free (D1), and the least gap is stated.
+     - W is 16 to 32. A burst starts only under the start rule (D1, D39), and the least gap is stated.
      - Bench run short_last (W = 32 then 16, and the train of D1).
    * - R8
      - moderate
@@ -134,7 +134,7 @@ Faults found since
    * - D1
      - serious
      - A burst that followed a three-window burst whose last window held one symbol overran at its second window, about 22 cycles before the oldest bank was released. A W = 16 burst after a W = 32 one failed the same way.
-     - A burst's first sample is taken only while two banks are free. The least gap grows to at most 32W + 64 cycles.
+     - A burst's first sample is taken only while two banks are free, and since row D39 under the start rule. The least gap grows to at most 32W + 64 cycles.
      - Bench run short_last: trains 65 then 70 symbols at W = 32 and 70 at W = 32 then 33 at W = 16 overran before and pass now.
    * - D2
      - moderate
@@ -144,7 +144,7 @@ Faults found since
    * - D3
      - moderate
      - The discard after an overrun waited for a free bank, which stalled the real-time source.
-     - Discarding samples no longer depends on the banks.
+     - Discarding samples no longer waits for a bank for the burst's next window. Since row D40 the discard waits for the start rule, as the gap between bursts does.
      - Bench run stall_long.
    * - D4
      - minor
@@ -164,8 +164,8 @@ Faults found since
    * - D7
      - moderate
      - The request flop of each handshake crossing is reset by the OR of both domain resets (kept so that one reset alone never tears a load). If one domain enters reset while the other leaves it, that reset can be a short pulse on a flop of the other clock, which may leave the settings crossing's held word half loaded.
-     - Open. A release through a synchronizer on the source clock removes the release hazard but not the short pulse on assertion. Both resets are normally asserted together or well apart.
-     - crossings lists the path with its reason (not verified by the check). No bench run has the two resets overlap.
+     - Since row D38 the request is reset by the destination reset alone, through a synchronizer on the source clock, so it is released on that clock and stays low for at least two of its cycles. A load torn by the assertion is never requested, and the next load overwrites it.
+     - crossings lists the two synchronizers. No bench run has the two resets overlap.
    * - D8
      - minor
      - Scan chain 2 ends on a pclk register (apb_rdata[7]), while the functional constraints time scan_out against clk.
@@ -316,3 +316,18 @@ Faults found since
      - The ECO session reads the extractions and estimates no parasitics, so repair_design judges every net by the wire load model (EST-0027). A routed net over the slew limit on the extraction passes it unchanged, and the resize step after it finds no stronger cell for a driver at its largest size (r47: 62 slew pins after the last round, on six signal nets behind an sdfrbp_2, an a221oi_4, a clkbuf_8 and three buf_16, on the port scan_out[3] behind a buf_6, which the step did not read, and on two clk launch trunks).
      - Before repair_design each signal net over a limit on the extraction, port nets included, takes the next drive strength, a buf_8 beside a logic driver, or a buf_8 halfway to the farther half of a buffer driver's loads. The two clk launch trunks stay open (row D27).
      - Trial r51 on r47's last ECO database: the signal nets and the port close, with 4 slew pins left on the two trunks (runs/r51_eco_slew_mending.rst). No release run has used the step yet.
+   * - D38
+     - serious
+     - rst_n asserted, INDEX, WINDOW, BURST_LEN and SCALE written while it was held, then a burst offered at the release. The APB side sent the old set when the core's CONFIG_LOADED fell at the assertion, and the request, cleared only with both sides in reset, stayed pending through the core reset. The core took the old set after the release and decoded the burst with it, and the new set arrived about 150 ns later.
+     - The destination reset, brought into the source clock by its own synchronizer, clears the request of each crossing and holds the next load until the destination runs again. The set that raises CONFIG_LOADED after a core reset is loaded after the release.
+     - Bench run reset_settings.
+   * - D39
+     - serious
+     - A burst with shorter windows than the burst before it, started with two banks free (W = 16 after a two-window burst at W = 32). Its third window needed a bank 1,024 cycles after its first sample, about 30 cycles before the earlier burst's first window was released, so it overran with llr_tready high.
+     - The start rule takes a first sample with three banks free, with two when the burst's windows are at least as long as every held window, or with two while the held windows are in their final and forward recursions (specification, Least gap between bursts).
+     - Bench run shorter_windows.
+   * - D40
+     - serious
+     - A burst whose first sample came during the discard after a BURST_LEN cut or an overrun. sample_tready was high during the discard whatever the banks, so the sample was taken with fewer than two banks free and the burst ended at once with OVERRUN and no LLR.
+     - During a discard sample_tready follows the start rule, as with no burst open.
+     - Bench run discard_start.

@@ -167,7 +167,8 @@ two-stage synchronizer on their own clock. The recommended sequence is:
 4. Write the settings if other than the reset values. A written value
    reaches the core within 400 ns at the rated clocks (LOAD_PENDING in
    STATUS). sample_tready stays low until the core holds a complete set
-   (CONFIG_LOADED in STATUS).
+   (CONFIG_LOADED in STATUS), which at the rated clocks is within 300 ns of
+   the later of the two releases.
 5. Offer the first sample of a burst with sample_tuser high.
 
 The outcome of each reset alone is given in the interface specification

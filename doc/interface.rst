@@ -57,11 +57,11 @@ sample_tready is low:
 - while rst_n is asserted and until the first complete set of settings has
   arrived from the APB side after it (CONFIG_LOADED in STATUS is 1 from then
   on);
-- while no burst is open and fewer than two metric banks are free, so that
-  the first sample of a burst (sample_tuser high) is only taken when its
-  first two windows are sure of a bank (see Least gap between bursts in the
-  specification). While the rest of a burst is being discarded, the banks do
-  not hold sample_tready low.
+- while no burst is open and the first sample of a burst (sample_tuser high)
+  would not find the metric banks that the start rule asks for (see Least
+  gap between bursts in the specification). The discard after a BURST_LEN
+  cut or an overrun counts as no burst open, so sample_tready can be low
+  during a discard for as long as between two bursts.
 
 The burst framing rules and the symbols that give LLRs are given in the
 specification (Burst framing). The outcome of each framing case is:
@@ -133,7 +133,8 @@ STATUS bits:
 bit              meaning
 ===============  ========================================================================
 CONFIG_LOADED    the core holds a complete set of settings since its last reset
-LOAD_PENDING     a written value has not yet reached the core's pending copy
+LOAD_PENDING     a set is waiting to cross or crossing to the core's pending copy (after a
+                 write, after presetn, and from the release of rst_n until the reload)
 BUSY             a burst is open, or LLRs of an ended burst are still to be sent
 CFG_ERR          sticky: a write was refused
 FRAMING_ERR      sticky: a framing case of the table above
@@ -179,13 +180,18 @@ Resets
 ===============================  =================================================================================
 reset                            outcome
 ===============================  =================================================================================
-rst_n alone                      Every burst, metric bank and LLR in the core is dropped. sample_tready and
-                                 llr_tvalid are low from the assertion. After the release the core asks the APB
-                                 side for its settings again, and sample_tready stays low until the whole set has
-                                 arrived. The registers keep their values. BURST_COUNT restarts from 0.
+rst_n alone                      Every burst, metric bank and LLR in the core is dropped, and so is a set
+                                 crossing to it. sample_tready and llr_tvalid are low from the assertion. The
+                                 registers keep their values and take writes. No set crosses while rst_n is
+                                 held. After the release the APB side sends the registers as they then stand,
+                                 and sample_tready stays low until the core has taken them (CONFIG_LOADED).
+                                 While rst_n is held, BUSY and BURST_COUNT keep their last values. They follow
+                                 the core again within 24 pclk cycles of the release, BURST_COUNT from 0.
 presetn alone                    The registers and sticky bits return to their reset values. The core keeps its
                                  pending copy, and a running burst keeps its active copy. The reset values then
-                                 cross to the core as a normal set.
+                                 cross to the core as a normal set. CONFIG_LOADED, BUSY and BURST_COUNT read 0
+                                 until the core's values arrive, within 24 pclk cycles of the release. A core
+                                 event while presetn is held sets its bit after the release.
 both                             as at power-up
 ===============================  =================================================================================
 
@@ -196,7 +202,8 @@ release, while the reset synchronizer lets the registers go. An APB transfer
 whose setup phase is sampled at one of the first two rising pclk edges after
 presetn is released is held by two wait states (first edge) or one (second
 edge) and then ends normally. A sample offered in
-the first cycle after rst_n is released waits for CONFIG_LOADED.
+the first cycle after rst_n is released waits for CONFIG_LOADED. At the rated
+clocks CONFIG_LOADED is 1 within 300 ns of the later of the two releases.
 
 Stalls
 ------
@@ -208,7 +215,8 @@ burst. A longer stall fills the LLR buffer, the recursions stop, and the
 metric banks are not released. The window whose first sample then finds no
 free bank ends the burst (OVERRUN): the burst's last LLR is the last of the
 window before it and carries llr_tlast, the rest of the burst is discarded,
-and the next burst starts once two banks are free.
+and the first sample of the next burst is taken once the stall has ended and
+the start rule is met.
 
 Test pins
 ---------

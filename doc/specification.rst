@@ -335,17 +335,29 @@ the least gap holds the source.
 Least gap between bursts
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A burst's second window needs a metric bank ``32W`` cycles after its first
-sample, and the oldest window still held by an earlier burst can be two
-recursions of a longer window away from its release. So the first sample of
-a burst is only taken while two banks are free. After a burst whose last
-window holds one symbol, the second bank comes free about ``32W + 46``
-cycles after its TLAST. Here W is the longest window length of the bursts
-that still have LLRs to send when the burst before ends, because their
-windows release the banks. The least gap between bursts is therefore at most
-``32W + 64`` cycles with that W (1,088 at W = 32). When the last window holds
-20 symbols or more, a burst may follow at once. Later windows of a burst
-never wait for a bank.
+Window k of a burst needs a metric bank ``32Wk`` cycles after its first
+sample. A window held by an earlier burst is released one to four recursions
+later, each of at most ``16W' + 14`` cycles, with W' the longest window of the
+bursts that hold banks. A burst with windows shorter than W' can therefore
+need its third bank before the second held window is released. The first
+sample of a burst is taken only while one of these holds (the start rule):
+
+- three banks are free;
+- two banks are free and the burst's window length, from the pending copy in
+  the cycle of the sample, is at least W';
+- two banks are free and the two held windows are in their final and forward
+  recursions.
+
+With no earlier burst holding banks, sample_tready is high eight cycles after
+the TLAST of a burst of one window, and of a burst of two windows when the
+next burst's windows are at least as long. Otherwise the first sample waits
+for the final recursion of the window before the last, which ends about
+``16W + 60`` cycles after the TLAST when the last window holds 20 symbols or
+more and up to ``32W + 54`` cycles when it holds one. The least gap between
+bursts is therefore at most ``32W + 64`` cycles (1,088 at W = 32), with W the
+longest window of the bursts that still have LLRs to send when the burst
+before ends. Later windows of a burst never wait for a bank while llr_tready
+keeps to the stall limit of the interface specification (Stalls).
 
 Physical plan
 -------------

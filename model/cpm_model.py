@@ -293,8 +293,12 @@ def detect(symbols, settings, trace=None, rotate_sum=False):
 
 # burst framing
 
-def frame_bursts(samples, settings_list):
+def frame_bursts(samples, settings_list, overrun=None):
     """samples: (i, q, tuser, tlast) tuples. settings_list: one Settings per sample with tuser.
+
+    overrun, a pair (burst number, symbols), ends that burst after its first `symbols` symbols as
+    a window whose first sample finds no free metric bank does: that sample and the rest of the
+    burst are discarded as after a BURST_LEN cut, and OVERRUN is set.
 
     Returns the bursts in order and the sticky status bits that the stream sets.
     """
@@ -325,6 +329,14 @@ def frame_bursts(samples, settings_list):
                 discarding = not tlast
             else:
                 status |= FRAMING_ERR
+            continue
+
+        if (overrun is not None and len(bursts) - 1 == overrun[0] and not partial
+                and len(current.symbols) == overrun[1]):
+            close(current, True)
+            status |= OVERRUN
+            current = None
+            discarding = not tlast
             continue
 
         partial.append((r_i, r_q))

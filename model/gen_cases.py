@@ -66,6 +66,9 @@ def write_case(case, directory):
     if case.overrun_burst is not None:
         target = bursts[case.overrun_burst]
         alternatives = math.ceil(len(target.symbols) / target.settings.bcjr_len) - 1
+
+        # the status does not depend on the window that finds no bank, as long as one does
+        _, status = frame_bursts(case.samples, case.settings, (case.overrun_burst, target.settings.bcjr_len))
         for windows in range(1, alternatives + 1):
             cut = list(bursts)
             cut[case.overrun_burst] = truncate(target, windows)
@@ -73,7 +76,6 @@ def write_case(case, directory):
             write_hex(os.path.join(directory, f"llrs_trunc_{windows}.hex"), cut_stream, 5)
             write_hex(os.path.join(directory, f"counts_trunc_{windows}.hex"),
                       [len(case.samples), len(cut_stream), len(bursts), alternatives], 8)
-        status |= OVERRUN
 
     samples = []
     for r_i, r_q, tuser, tlast in case.samples:

@@ -13,7 +13,7 @@ Running the bench
 -----------------
 
 ``bash scripts/run_bench.sh`` builds the bench under ``build/bench`` and runs
-all eleven runs, or only those named on the command line. ``-l LANES`` builds
+all fourteen runs, or only those named on the command line. ``-l LANES`` builds
 the design with another lane count. ``-r 1`` starts every register that has
 no reset at all ones and ``-r 2`` at random values, in place of zeros. The
 mutant check of the sign-off starts at all ones, so a run that depends on the
@@ -21,8 +21,8 @@ power-up state should be repeated with ``-r 1``. A run passes when the last
 line of its log (``build/bench/RUN.log``) is ``BENCH PASS``, and the script
 prints the ``FIGURE`` lines and the least gaps of each run.
 
-The build takes about 32 s with four jobs, and the eleven runs take about 2 s
-together.
+The build takes about 32 s with four jobs, and the fourteen runs take about
+3 s together.
 
 Runs
 ----
@@ -73,6 +73,30 @@ framing            The register checks (refused writes with CFG_ERR and         
                    TLAST, TLAST off a symbol boundary, BURST_LEN cut and short
                    and two bursts with no symbol. The source has random gaps
                    and llr_tready is random.
+reset_settings     Four bursts, each after rst_n alone with presetn high. All      R12, S1
+                   four settings registers are written with a new legal set
+                   while rst_n is held, the last write ending 1, 2, 4 or 8 pclk
+                   cycles before the release, and the burst is offered from the
+                   first cycle after it. Its LLRs must be those of the new set,
+                   and the last burst is cut by its new BURST_LEN.
+shorter_windows    Six trains with llr_tready high, each ending in a burst with    D1
+                   shorter windows than a burst before it: W = 16 after 32,
+                   after 32 and 32 and after 32, 20 and 20, W = 16 after 18, and
+                   W = 17 and 19 after 32. Each burst's settings are loaded
+                   while the one before runs, and it is offered in the slot
+                   after that burst's TLAST. Every symbol gives its LLR, OVERRUN
+                   stays clear, and the least gap after every TLAST is checked
+                   against ``32W + 64`` cycles. A train starts once the output
+                   of the one before is idle.
+discard_start      A first sample with TUSER while the rest of a burst is being    D3
+                   discarded. Three BURST_LEN cuts at 128 symbols and W = 32,
+                   with 4, 30 and 64 samples discarded, each followed by a
+                   40-symbol burst. Then a 190-symbol burst at W = 20 with no
+                   TLAST, with llr_tready low from its second window until two
+                   windows after the next burst (47 symbols) is offered. That
+                   burst overruns, and its OVERRUN must be set before the next
+                   burst is offered; the bench then clears it, so OVERRUN must
+                   be clear at the end. Every other burst gives all its LLRs.
 =================  ==============================================================  ==================
 
 The review rows are those of the design review. Every run also checks the
@@ -104,10 +128,20 @@ In core_reset the LLRs of the first burst are compared until the reset. The
 comparison then restarts at the first LLR of the second burst, so any LLR of
 the first burst that comes out after the reset fails.
 
-In stall_long the stream is recorded and compared at the end. The number of
-LLRs received selects the truncation alternative, which is the expected
-stream with the overrunning burst cut after its first K windows, and every
-word is compared with it. A length that matches no alternative fails.
+In stall_long and discard_start the stream is recorded and compared at the
+end. The number of LLRs received selects the truncation alternative, which is
+the expected stream with the overrunning burst cut after its first K windows,
+and every word is compared with it. A length that matches no alternative
+fails.
+
+In reset_settings and shorter_windows the comparison follows llr_tuser: the
+n-th burst received is compared with the n-th burst of the case that has
+LLRs. A burst that ends early fails at the next llr_tuser without shifting
+the bursts after it, and a transfer past a burst's last LLR fails.
+
+In every run compared as it goes, the run fails once no sample and no LLR has
+been taken for 3,400 cycles while LLRs are still to come. A failing run
+prints the lengths of the LLR bursts received beside those of the case.
 
 Test mode
 ---------

@@ -186,8 +186,51 @@ def framing():
     return case
 
 
+def reset_settings():
+    # one burst after each core reset, on the set written while rst_n was held; the last is cut by BURST_LEN
+    case = Case(112)
+    for length, settings in [
+            (48, Settings(h0=12, h1=11, obs_len=4, bcjr_len=19, metric_shift=21, llr_shift=3, burst_len=48)),
+            (36, Settings(h0=3, h1=7, obs_len=6, bcjr_len=24, metric_shift=17, llr_shift=1, burst_len=36)),
+            (50, Settings(h0=9, h1=2, obs_len=2, bcjr_len=16, metric_shift=19, llr_shift=2, burst_len=50)),
+            (44, Settings(h0=5, h1=13, obs_len=7, bcjr_len=28, metric_shift=18, llr_shift=0, burst_len=40))]:
+        case.burst(length, settings)
+    return case
+
+
+def shorter_windows():
+    # trains in which the last burst has shorter windows than a burst before it that still holds banks
+    case = Case(113)
+    trains = [
+        [(40, Settings()), (64, Settings(bcjr_len=16, obs_len=6))],
+        [(40, Settings()), (40, Settings()), (64, Settings(bcjr_len=16))],
+        [(64, Settings()), (80, Settings(bcjr_len=17))],
+        [(40, Settings()), (30, Settings(bcjr_len=20)), (30, Settings(bcjr_len=20)), (64, Settings(bcjr_len=16))],
+        [(40, Settings(bcjr_len=18)), (64, Settings(bcjr_len=16))],
+        [(64, Settings()), (80, Settings(bcjr_len=19))],
+    ]
+    for train in trains:
+        for length, settings in train:
+            case.burst(length, settings)
+    return case
+
+
+def discard_start():
+    # a burst whose first sample comes while the rest of a burst is discarded, after a BURST_LEN cut at
+    # W = 32 with tails of 4, 30 and 64 samples, and after an OVERRUN at W = 20
+    case = Case(114)
+    cut = Settings(burst_len=128)
+    for tail in [4, 30, 64]:
+        case.burst(128 + tail // 4, cut, extra=tail % 4, tlast=False)
+        case.burst(40, cut)
+    case.burst(190, Settings(bcjr_len=20), esn0_db=10.0, tlast=False)
+    case.burst(47, Settings(bcjr_len=20))
+    case.overrun_burst = 6
+    return case
+
+
 RUNS = [workload, noise_free, back_to_back, short_last, shortest, partial_window,
-        core_reset, apb_reset, stall_short, stall_long, framing]
+        core_reset, apb_reset, stall_short, stall_long, framing, reset_settings, shorter_windows, discard_start]
 
 
 def generate(root):

@@ -17,7 +17,7 @@ shift $((OPTIND - 1))
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(workload noise_free back_to_back short_last shortest partial_window core_reset apb_reset
-        stall_short stall_long framing)
+        stall_short stall_long framing reset_settings shorter_windows discard_start)
 fi
 
 build=build/bench${lanes:+/lanes$lanes}

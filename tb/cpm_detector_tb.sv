@@ -36,6 +36,8 @@ module cpm_detector_tb;
   localparam int  GAP_FACTOR      = 32;
   localparam int  GAP_MARGIN      = 64;
   localparam int  DRAIN_CYCLES    = 3400;
+  localparam int  SYMBOL_CYCLES   = 32;
+  localparam int  STALL_AFTER     = 2;
   localparam real DRIVE_DELAY     = 1.0;
 
   // ports
@@ -170,6 +172,7 @@ module cpm_detector_tb;
   int          burst_count;
   int          truncation_count;
   int          burst_first_llr [MAX_BURSTS];
+  int          burst_mismatches [MAX_BURSTS];
   int          burst_last_sample [MAX_BURSTS];
   bit          burst_body [MAX_SAMPLES];
   int          llr_burst [MAX_LLRS];
@@ -565,7 +568,7 @@ module cpm_detector_tb;
 
     first = int'(burst_start[burst]);
     if (!prompt || first != burst_last_sample[burst - 1] + 1 || !sample_memory[first - 1][33]) begin
-      if (early_settings)
+      if (early_settings && sample_memory[first - 1][33])
         $display("[%0.3f ns] burst %0d not offered at once after burst %0d", $realtime, burst, burst - 1);
       return;
     end
@@ -715,6 +718,13 @@ module cpm_detector_tb;
   endtask
 
   bit hold_settings [MAX_BURSTS];
+  bit idle_before [MAX_BURSTS];
+
+  // the burst is offered only once every sample before it is taken and the flush bound has passed
+  task automatic wait_output_idle(input int burst);
+    while (source_position < int'(burst_start[burst])) @(posedge clk);
+    while (cycle - last_take < DRAIN_CYCLES) @(posedge clk);
+  endtask
 
   task automatic control_settings();
     for (int burst = 0; burst < burst_count; burst++) begin
@@ -727,6 +737,8 @@ module cpm_detector_tb;
       while (hold_settings[burst]) @(posedge pclk);
       if (!burst_go[burst]) begin
         load_settings(burst);
+        if (idle_before[burst])
+          wait_output_idle(burst);
         burst_go[burst] = 1'b1;
       end
     end
@@ -737,6 +749,7 @@ module cpm_detector_tb;
   bit stall_done;
   int stall_burst;
   int stall_count;
+  bit stall_started;
   bit sink_running;
   int low_cycles;
   int longest_low;
@@ -790,6 +803,24 @@ module cpm_detector_tb;
         $display("[%0.3f ns] llr_tready high again at sample %0d", $realtime, source_position);
         stall_done = 1'b1;
       end
+      // low from the first sample of the stall burst's second window until STALL_AFTER windows after the next
+      // burst's first sample is offered, which the stall burst has no TLAST to separate
+      4: begin
+        window = int'(settings_memory[4 * stall_burst + 1][13:8]);
+        while (source_position <= int'(burst_start[stall_burst]) + 4 * window) next_clk();
+        $display("[%0.3f ns] llr_tready low from sample %0d, the first of window 1 of burst %0d", $realtime,
+                 source_position - 1, stall_burst);
+        llr_tready = 1'b0;
+        stall_started = 1'b1;
+        while (source_position < int'(burst_start[stall_burst + 1])) next_clk();
+        $display("[%0.3f ns] first sample of burst %0d offered, %0d LLRs taken", $realtime, stall_burst + 1,
+                 received_count);
+        repeat (STALL_AFTER * window * SYMBOL_CYCLES) next_clk();
+        llr_tready = 1'b1;
+        stall_count++;
+        $display("[%0.3f ns] llr_tready high again at sample %0d", $realtime, source_position);
+        stall_done = 1'b1;
+      end
       default: ;
     endcase
   endtask
@@ -803,6 +834,38 @@ module cpm_detector_tb;
       longest_low = low_cycles;
   end
 
+  // With resync_bursts the live comparison follows llr_tuser: word k after the n-th llr_tuser is compared with
+  // word k of the n-th burst that has LLRs, so that a burst cut short does not shift the bursts after it. A
+  // burst that ends early fails at the next llr_tuser, a word past a burst's end fails uncompared.
+  bit resync_bursts;
+  int live_burst;
+  int live_position;
+
+  function automatic bit align_to_burst(logic [17:0] word);
+    if (word[16]) begin
+      if (live_burst >= 0 && live_position < int'(burst_llrs[live_burst]))
+        fail($sformatf("burst %0d ended after %0d of its %0d LLRs", live_burst, live_position,
+                       burst_llrs[live_burst]));
+      live_burst++;
+      while (live_burst < burst_count && burst_llrs[live_burst] == 0)
+        live_burst++;
+      live_position = 0;
+    end
+    if (live_burst < 0 || live_burst >= burst_count) begin
+      fail($sformatf("LLR transfer %0d (%05h) outside the bursts of the case", received_count, word));
+      return 1'b0;
+    end
+    if (live_position >= int'(burst_llrs[live_burst])) begin
+      fail($sformatf("LLR transfer %0d (%05h) beyond the %0d LLRs of burst %0d", received_count, word,
+                     burst_llrs[live_burst], live_burst));
+      live_position++;
+      return 1'b0;
+    end
+    expect_index = burst_first_llr[live_burst] + live_position;
+    live_position++;
+    return 1'b1;
+  endfunction
+
   function automatic bit llr_sign_wrong(logic signed [7:0] llr, bit bit_value);
     return llr == 0 || ((llr > 0) == bit_value);
   endfunction
@@ -811,6 +874,7 @@ module cpm_detector_tb;
     logic [17:0] word;
     logic [1:0]  symbol;
     int          owner;
+    bit          aligned;
 
     if (llr_tvalid && llr_tready && !finished) begin
       word = {llr_tlast, llr_tuser, llr_tdata};
@@ -821,11 +885,16 @@ module cpm_detector_tb;
           received_memory[received_count] = word;
           received_cycle[received_count] = cycle;
         end
-        if (compare_live) begin
+        aligned = 1'b1;
+        if (compare_live && resync_bursts)
+          aligned = align_to_burst(word);
+        if (compare_live && aligned) begin
           if (expect_index >= llr_count)
             fail($sformatf("LLR transfer %0d (%05h) beyond the %0d expected", received_count, word, llr_count));
-          else if (word != llr_memory[expect_index])
+          else if (word != llr_memory[expect_index]) begin
             fail($sformatf("LLR %0d: got %05h, expected %05h", expect_index, word, llr_memory[expect_index]));
+            burst_mismatches[llr_burst[expect_index]]++;
+          end
           if (sign_check && expect_index < llr_count) begin
             symbol = symbol_memory[expect_index];
             if (llr_sign_wrong(word[7:0], symbol[1]) || llr_sign_wrong(word[15:8], symbol[1] ^ symbol[0]))
@@ -1032,6 +1101,89 @@ module cpm_detector_tb;
     hold_settings[1] = 1'b0;
   endtask
 
+  // pclk cycles from the end of the last write under rst_n to the release, one value for each burst in turn
+  localparam int RELEASE_OFFSETS [4] = '{1, 2, 4, 8};
+
+  // before each burst rst_n alone is asserted, the burst's settings are written while it is held, and the burst
+  // is offered from the first cycle after the release, so only the set asked for after the release has them
+  task automatic run_reset_settings();
+    logic [31:0] count;
+    real reset_time;
+    real write_end;
+    real release_time;
+    longint release_cycle;
+
+    for (int burst = 0; burst < burst_count; burst++) begin
+      if (burst > 0) begin
+        while (source_position < int'(burst_start[burst])) @(posedge clk);
+        while (expect_index < burst_first_llr[burst] && cycle - last_take < DRAIN_CYCLES) @(posedge clk);
+        repeat (64) @(posedge clk);
+      end
+
+      apb_acquire();
+      assert_core_reset();
+      reset_time = $realtime;
+      resume_index = int'(burst_start[burst]);
+      resume_burst = burst;
+      bursts_expected = 1;
+      for (int field = 0; field < 4; field++)
+        write_register_raw(12'h004 + 12'(4 * field), settings_memory[4 * burst + field] & field_mask(field));
+      write_end = last_write_end;
+      repeat (RELEASE_OFFSETS[burst % 4]) @(posedge pclk);
+      if (rst_n)
+        fail("bench: rst_n released before the last write ended");
+      release_core_reset();
+      release_time = $realtime;
+      release_cycle = cycle;
+      burst_go[burst] = 1'b1;
+      apb_release();
+      $display("[%0.3f ns] burst %0d: settings written under rst_n from %0.1f ns, %s %0.1f ns before the release",
+               $realtime, burst, reset_time, "the last write ended", release_time - write_end);
+
+      wait_config_loaded("core reset");
+      check_settings_registers("after core reset");
+      wait_status(reset_time);
+      read_register(ADDR_BURST_COUNT, count);
+      if (count != 0)
+        fail($sformatf("BURST_COUNT %0d after core reset, expected 0", count));
+      hold_settings[burst] = 1'b0;
+      while (bursts_started <= burst) @(posedge clk);
+      $display("[%0.3f ns] burst %0d: first sample taken %0d cycles after the release", $realtime, burst,
+               take_cycle[burst_start[burst]] - release_cycle);
+    end
+  endtask
+
+  bit overrun_cleared;
+
+  // the stall burst's OVERRUN is read and cleared before the next burst is offered, so a second OVERRUN shows
+  // at the end
+  task automatic run_discard_start();
+    logic [31:0] status;
+    int next_burst;
+
+    next_burst = stall_burst + 1;
+    wait (stall_started);
+    read_register(ADDR_STATUS, status);
+    if (status[OVERRUN]) begin
+      fail($sformatf("OVERRUN set before the stall of burst %0d could fill the banks", stall_burst));
+      write_register(ADDR_STATUS, 32'h1 << OVERRUN);
+    end
+    do
+      read_register(ADDR_STATUS, status);
+    while (!status[OVERRUN] && source_position < int'(burst_start[next_burst]));
+    if (!status[OVERRUN]) begin
+      fail($sformatf("OVERRUN not set by burst %0d before burst %0d was offered", stall_burst, next_burst));
+      return;
+    end
+    $display("[%0.3f ns] OVERRUN of burst %0d read at sample %0d, cleared", $realtime, stall_burst,
+             source_position);
+    write_register(ADDR_STATUS, 32'h1 << OVERRUN);
+    read_register(ADDR_STATUS, status);
+    if (status[OVERRUN])
+      fail("OVERRUN still set after writing 1 to it");
+    overrun_cleared = 1'b1;
+  endtask
+
   task automatic apb_reset_access_in_reset();
     // an access attempted in reset must not end
     @(posedge pclk);
@@ -1218,6 +1370,8 @@ module cpm_detector_tb;
     case (test_name)
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
+      "reset_settings": run_reset_settings();
+      "discard_start": run_discard_start();
       default: ;
     endcase
   endtask
@@ -1324,6 +1478,61 @@ module cpm_detector_tb;
                      burst_gap[1]));
   endtask
 
+  // each burst offered at once after a TLAST must have had its settings loaded before that TLAST
+  task automatic check_shorter_windows();
+    for (int burst = 1; burst < burst_count; burst++) begin
+      if (idle_before[burst])
+        continue;
+      if (burst_gap[burst] < 0)
+        fail($sformatf("bench: burst %0d was not offered in the cycle after the TLAST of burst %0d", burst,
+                       burst - 1));
+      if (write_cycle[burst] >= 0 && loaded_cycle[burst] >= take_cycle[burst_last_sample[burst - 1]])
+        fail($sformatf("bench: settings of burst %0d loaded in cycle %0d, not before the TLAST of burst %0d (%0d)",
+                       burst, loaded_cycle[burst], burst - 1, take_cycle[burst_last_sample[burst - 1]]));
+    end
+  endtask
+
+  // a burst whose first sample follows a discarded sample rather than a TLAST
+  task automatic report_discard_starts();
+    int first;
+
+    for (int burst = 1; burst < burst_count; burst++) begin
+      first = int'(burst_start[burst]);
+      if (!sample_memory[first - 1][33] && first < source_position)
+        $display("[%0.3f ns] burst %0d: first sample taken %0d cycles after the last discarded sample of burst %0d",
+                 $realtime, burst, take_cycle[first] - take_cycle[first - 1], burst - 1);
+    end
+  endtask
+
+  // the lengths of the LLR bursts received, split at llr_tlast, beside those of the case
+  task automatic report_received_bursts();
+    string received;
+    string expected;
+    int length;
+
+    received = "";
+    length = 0;
+    for (int i = 0; i < received_count && i < MAX_LLRS; i++) begin
+      length++;
+      if (received_memory[i][17]) begin
+        received = {received, $sformatf(" %0d", length)};
+        length = 0;
+      end
+    end
+    if (length > 0)
+      received = {received, $sformatf(" %0d without llr_tlast", length)};
+    expected = "";
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_llrs[burst] != 0)
+        expected = {expected, $sformatf(" %0d", burst_llrs[burst])};
+    $display("[%0.3f ns] LLR bursts received, by length:%s", $realtime, received);
+    $display("[%0.3f ns] LLR bursts of the case, by length:%s", $realtime, expected);
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_mismatches[burst] != 0)
+        $display("[%0.3f ns] burst %0d: %0d of its %0d LLRs differ", $realtime, burst, burst_mismatches[burst],
+                 burst_llrs[burst]);
+  endtask
+
   task automatic check_stalls();
     int bound;
 
@@ -1333,7 +1542,7 @@ module cpm_detector_tb;
     if (sink_mode == 2 && (stall_count < 3 || longest_low != bound))
       fail($sformatf("bench: %0d stalls of at most %0d cycles, expected at least 3 of exactly %0d", stall_count,
                      longest_low, bound));
-    if (sink_mode == 3 && longest_low <= bound)
+    if ((sink_mode == 3 || sink_mode == 4) && longest_low <= bound)
       fail($sformatf("bench: longest stall %0d cycles, which is within the bound of %0d", longest_low, bound));
   endtask
 
@@ -1344,16 +1553,26 @@ module cpm_detector_tb;
 
     if (compare_live && expect_index != llr_count)
       fail($sformatf("%0d LLRs taken, expected %0d", expect_index, llr_count));
-    if (test_name == "stall_long")
+    if (compare_live && resync_bursts && compared_count != llr_count)
+      fail($sformatf("%0d LLRs compared, expected %0d", compared_count, llr_count));
+    if (!compare_live)
       compare_truncated();
     if (sink_mode >= 2)
       check_stalls();
     if (test_name == "back_to_back")
       check_back_to_back();
+    if (test_name == "shorter_windows")
+      check_shorter_windows();
+    if (test_name == "discard_start")
+      report_discard_starts();
+    if (error_count != 0)
+      report_received_bursts();
 
     read_register(ADDR_STATUS, status);
     sticky = status_memory[0][11:8];
     sticky[0] = cfg_err_expected;
+    if (overrun_cleared)
+      sticky[3] = 1'b0;
     if (status[11:8] != sticky)
       fail($sformatf("sticky STATUS bits %04b, expected %04b", status[11:8], sticky));
     if (!status[CONFIG_LOADED] || status[LOAD_PENDING] || status[BUSY])
@@ -1384,11 +1603,19 @@ module cpm_detector_tb;
 
   task automatic wait_for_traffic();
     wait (source_done);
-    if (test_name == "stall_long") begin
+    if (!compare_live) begin
       wait (stall_done);
       while (cycle - last_llr_cycle < DRAIN_CYCLES) @(posedge clk);
     end else begin
-      while (expect_index < llr_count) @(posedge clk);
+      // LLRs still to come once neither a sample nor an LLR has been taken for longer than the flush bound
+      while (expect_index < llr_count) begin
+        @(posedge clk);
+        if (cycle - last_llr_cycle > DRAIN_CYCLES && cycle - last_take > DRAIN_CYCLES) begin
+          fail($sformatf("no LLR for %0d cycles, with %0d of the %0d expected still to come", DRAIN_CYCLES,
+                         llr_count - expect_index, llr_count));
+          break;
+        end
+      end
       check_idle();
       repeat (DRAIN_CYCLES) @(posedge clk);
     end
@@ -1460,6 +1687,29 @@ module cpm_detector_tb;
         sink_mode = 1;
         check_flush = 1'b0;
       end
+      // every burst's settings are written under rst_n by run_reset_settings
+      "reset_settings": begin
+        resync_bursts = 1'b1;
+        foreach (hold_settings[i]) hold_settings[i] = 1'b1;
+      end
+      // a burst with longer windows than the one before starts a new train once the output is idle
+      "shorter_windows": begin
+        early_settings = 1'b1;
+        resync_bursts = 1'b1;
+        for (int burst = 1; burst < burst_count; burst++)
+          idle_before[burst] = settings_memory[4 * burst + 1][13:8] > settings_memory[4 * burst - 3][13:8];
+        if (status_memory[0][OVERRUN])
+          fail("case: shorter_windows expects OVERRUN");
+      end
+      "discard_start": begin
+        early_settings = 1'b1;
+        sink_mode = 4;
+        compare_live = 1'b0;
+        check_flush = 1'b0;
+        find_overrun_burst();
+        if (stall_burst + 1 >= burst_count || sample_memory[burst_start[stall_burst + 1] - 1][33])
+          fail("case: the overrunning burst of discard_start must be followed by a burst without a TLAST between");
+      end
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -1522,6 +1772,13 @@ module cpm_detector_tb;
     last_waits = 0;
     foreach (burst_go[i]) burst_go[i] = 1'b0;
     foreach (hold_settings[i]) hold_settings[i] = 1'b0;
+    foreach (idle_before[i]) idle_before[i] = 1'b0;
+    foreach (burst_mismatches[i]) burst_mismatches[i] = 0;
+    stall_started = 1'b0;
+    overrun_cleared = 1'b0;
+    resync_bursts = 1'b0;
+    live_burst = -1;
+    live_position = 0;
     foreach (take_cycle[i]) take_cycle[i] = 0;
     foreach (burst_gap[i]) burst_gap[i] = -1;
     foreach (burst_end_cycle[i]) burst_end_cycle[i] = -1;

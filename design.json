@@ -75,7 +75,10 @@
       "+test=apb_reset",
       "+test=stall_short",
       "+test=stall_long",
-      "+test=framing"
+      "+test=framing",
+      "+test=reset_settings",
+      "+test=shorter_windows",
+      "+test=discard_start"
     ]
   },
   "spec": "doc/specification.rst",

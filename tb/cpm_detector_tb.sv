@@ -172,6 +172,8 @@ module cpm_detector_tb;
   int          burst_first_llr [MAX_BURSTS];
   int          burst_last_sample [MAX_BURSTS];
   bit          burst_body [MAX_SAMPLES];
+  int          burst_cut [MAX_BURSTS];
+  int          discard_burst [MAX_SAMPLES];
   int          llr_burst [MAX_LLRS];
 
   function automatic bit file_exists(string path);
@@ -194,6 +196,8 @@ module cpm_detector_tb;
     bit all_found;
     int total;
     int position;
+    int length;
+    int cut;
     string names [8];
 
     names = '{"counts.hex", "samples.hex", "settings.hex", "burst_start.hex", "burst_llrs.hex", "llrs.hex",
@@ -214,6 +218,7 @@ module cpm_detector_tb;
     foreach (llr_memory[i]) llr_memory[i] = '0;
     foreach (symbol_memory[i]) symbol_memory[i] = '0;
     foreach (burst_body[i]) burst_body[i] = 1'b0;
+    foreach (discard_burst[i]) discard_burst[i] = -1;
     foreach (llr_burst[i]) llr_burst[i] = 0;
     status_memory[0] = '0;
 
@@ -260,6 +265,13 @@ module cpm_detector_tb;
       burst_last_sample[burst] = position;
       for (int index = int'(burst_start[burst]) + 1; index <= position; index++)
         burst_body[index] = 1'b1;
+
+      // samples discarded after a BURST_LEN cut
+      length = int'(settings_memory[4 * burst + 2][15:0]);
+      cut = int'(burst_start[burst]) + 4 * (length == 0 ? 65535 : length) - 1;
+      burst_cut[burst] = (cut < position) ? cut : -1;
+      for (int index = cut + 1; index <= position; index++)
+        discard_burst[index] = burst;
     end
     if (total != llr_count)
       fail($sformatf("case: burst LLR counts add up to %0d, counts.hex gives %0d", total, llr_count));
@@ -553,13 +565,35 @@ module cpm_detector_tb;
   int burst_gap [MAX_BURSTS];
   bit gap_check;
 
-  // An earlier burst sets W only while its last LLR is still to come at the edge that took the TLAST. One taken
-  // at that same edge no longer counts, and the burst that ended always does.
+  // An earlier burst sets W only while its last LLR is still to come at the edge that took the last sample of the
+  // burst that ended. One taken at that same edge no longer counts, and the burst that ended always does.
+  function automatic int gap_window(int ended, longint end_take, output int window_burst);
+    int window;
+    int candidate;
+
+    window_burst = ended;
+    window = int'(settings_memory[4 * ended + 1][13:8]);
+    for (int earlier = resume_burst; earlier < ended; earlier++) begin
+      if (burst_llrs[earlier] == 0 || (burst_end_cycle[earlier] >= 0 && burst_end_cycle[earlier] <= end_take))
+        continue;
+      candidate = int'(settings_memory[4 * earlier + 1][13:8]);
+      if (candidate > window) begin
+        window = candidate;
+        window_burst = earlier;
+      end
+    end
+    return window;
+  endfunction
+
+  function automatic int cut_limit(int burst, output int window, output int window_burst);
+    window = gap_window(burst, take_cycle[burst_cut[burst]], window_burst);
+    return GAP_FACTOR * window + GAP_MARGIN;
+  endfunction
+
   function automatic void check_gap(int burst, bit prompt, longint tlast_take, longint now);
     int first;
     int window;
     int window_burst;
-    int candidate;
     int limit;
     longint gap;
 
@@ -570,19 +604,7 @@ module cpm_detector_tb;
       return;
     end
 
-    // longest window still sending
-    window_burst = burst - 1;
-    window = int'(settings_memory[4 * window_burst + 1][13:8]);
-    for (int earlier = resume_burst; earlier < burst - 1; earlier++) begin
-      if (burst_llrs[earlier] == 0 || (burst_end_cycle[earlier] >= 0 && burst_end_cycle[earlier] <= tlast_take))
-        continue;
-      candidate = int'(settings_memory[4 * earlier + 1][13:8]);
-      if (candidate > window) begin
-        window = candidate;
-        window_burst = earlier;
-      end
-    end
-
+    window = gap_window(burst - 1, tlast_take, window_burst);
     gap = now - tlast_take;
     limit = GAP_FACTOR * window + GAP_MARGIN;
     burst_gap[burst] = int'(gap);
@@ -593,15 +615,49 @@ module cpm_detector_tb;
                      burst, gap, burst - 1, limit, window, window_burst));
   endfunction
 
+  function automatic void show_cut_gap(int burst, longint gap);
+    int window;
+    int window_burst;
+    int limit;
+
+    limit = cut_limit(burst, window, window_burst);
+    $display("[%0.3f ns] gap %0d cycles from the cut of burst %0d to its discard, limit %0d at W = %0d of burst %0d",
+             $realtime, gap, burst, limit, window, window_burst);
+  endfunction
+
+  function automatic bit open_sample(int index);
+    return burst_body[index] && discard_burst[index] < 0 && !after_overrun(index);
+  endfunction
+
+  // The last edge that may leave a sample offered at once untaken, or -1 where the design decides. A sample
+  // discarded after a BURST_LEN cut may be held as the first sample of a burst would be, by the least gap.
+  function automatic longint sample_deadline(int index, longint previous_take);
+    int window;
+    int window_burst;
+    longint gap_end;
+
+    if (open_sample(index))
+      return previous_take + 8;
+    if (discard_burst[index] < 0)
+      return -1;
+    gap_end = take_cycle[burst_cut[discard_burst[index]]] + cut_limit(discard_burst[index], window, window_burst);
+    return (gap_end > previous_take + 8) ? gap_end : previous_take + 8;
+  endfunction
+
   // samples
   task automatic drive_source();
     int index;
     int burst;
     int gap;
+    int window;
+    int window_burst;
+    int limit;
+    int cut;
     bit prompt;
     bit taken;
     bit late;
     longint previous_take;
+    longint deadline;
     longint now;
 
     index = 0;
@@ -640,11 +696,18 @@ module cpm_detector_tb;
         @(posedge clk);
         #(DRIVE_DELAY);
 
-        // an open burst never holds its next sample past its slot, nor does the discard after a cut
-        if (prompt && burst_body[index] && !taken && !late
-            && cycle - 1 - previous_take >= 8 && rst_n) begin
-          fail($sformatf("sample %0d of an open burst not taken %0d cycles after the one before", index,
-                         cycle - 1 - previous_take));
+        // held past its slot, or past the least gap after a cut
+        deadline = sample_deadline(index, previous_take);
+        if (prompt && !taken && !late && deadline >= 0 && cycle - 1 >= deadline && rst_n) begin
+          if (discard_burst[index] < 0) begin
+            fail($sformatf("sample %0d of an open burst not taken %0d cycles after the one before", index,
+                           cycle - 1 - previous_take));
+          end else begin
+            cut = burst_cut[discard_burst[index]];
+            limit = cut_limit(discard_burst[index], window, window_burst);
+            fail($sformatf("sample %0d discarded after the cut of burst %0d not taken %0d cycles after it, limit %0d",
+                           index, discard_burst[index], cycle - 1 - take_cycle[cut], limit));
+          end
           late = 1'b1;
         end
       end while (rst_n && !taken);
@@ -666,8 +729,10 @@ module cpm_detector_tb;
       now = cycle - 1;
 
       // a sample of an open burst offered at once is taken one slot after the one before it
-      if (prompt && burst_body[index] && !late && now - previous_take != 8)
+      if (prompt && open_sample(index) && !late && now - previous_take != 8)
         fail($sformatf("sample %0d taken %0d cycles after the one before, expected 8", index, now - previous_take));
+      if (prompt && discard_burst[index] >= 0 && index == burst_cut[discard_burst[index]] + 1)
+        show_cut_gap(discard_burst[index], now - previous_take);
       take_cycle[index] = now;
       if (first_take_time < 0.0)
         first_take_time = $realtime;
@@ -740,6 +805,13 @@ module cpm_detector_tb;
   bit sink_running;
   int low_cycles;
   int longest_low;
+  bit long_stall_started;
+
+  // samples of the overrunning burst from the start of the long stall on, where the design decides the overrun
+  function automatic bit after_overrun(int index);
+    return sink_mode == 3 && long_stall_started && index > int'(burst_start[stall_burst])
+           && index <= burst_last_sample[stall_burst];
+  endfunction
 
   task automatic next_clk();
     @(posedge clk);
@@ -783,6 +855,7 @@ module cpm_detector_tb;
         while (received_count <= burst_first_llr[stall_burst]) next_clk();
         $display("[%0.3f ns] llr_tready low for %0d cycles from sample %0d", $realtime, LONG_STALL,
                  source_position);
+        long_stall_started = 1'b1;
         llr_tready = 1'b0;
         repeat (LONG_STALL) next_clk();
         llr_tready = 1'b1;
@@ -1385,8 +1458,11 @@ module cpm_detector_tb;
   task automatic wait_for_traffic();
     wait (source_done);
     if (test_name == "stall_long") begin
+      // the burst after the overrun waits for its banks, so its LLRs are awaited up to the flush limit after the
+      // last sample
       wait (stall_done);
-      while (cycle - last_llr_cycle < DRAIN_CYCLES) @(posedge clk);
+      while (cycle - take_cycle[sample_count - 1] < FLUSH_LIMIT || cycle - last_llr_cycle < DRAIN_CYCLES)
+        @(posedge clk);
     end else begin
       while (expect_index < llr_count) @(posedge clk);
       check_idle();
@@ -1505,6 +1581,7 @@ module cpm_detector_tb;
     last_llr_time = 0.0;
     stall_done = 1'b0;
     stall_count = 0;
+    long_stall_started = 1'b0;
     sink_running = 1'b0;
     low_cycles = 0;
     longest_low = 0;

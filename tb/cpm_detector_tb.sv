@@ -822,7 +822,8 @@ module cpm_detector_tb;
 
   // samples of the overrunning burst from the start of the long stall on, where the design decides the overrun
   function automatic bit after_overrun(int index);
-    return sink_mode == 3 && long_stall_started && index > int'(burst_start[stall_burst])
+    return (sink_mode == 3 && long_stall_started || sink_mode == 4 && stall_started)
+           && index > int'(burst_start[stall_burst])
            && index <= burst_last_sample[stall_burst];
   endfunction
 
@@ -876,8 +877,10 @@ module cpm_detector_tb;
         $display("[%0.3f ns] llr_tready high again at sample %0d", $realtime, source_position);
         stall_done = 1'b1;
       end
-      // low from the first sample of the stall burst's second window until STALL_AFTER windows after the next
-      // burst's first sample is offered, which the stall burst has no TLAST to separate
+      // Low from the first sample of the stall burst's second window until STALL_AFTER windows after the next
+      // burst's first sample is offered, which the stall burst has no TLAST to separate. The discard after the
+      // overrun waits for the banks that the stall holds, so the stall also ends once no sample has been taken
+      // for STALL_AFTER windows.
       4: begin
         window = int'(settings_memory[4 * stall_burst + 1][13:8]);
         while (source_position <= int'(burst_start[stall_burst]) + 4 * window) next_clk();
@@ -885,10 +888,17 @@ module cpm_detector_tb;
                  source_position - 1, stall_burst);
         llr_tready = 1'b0;
         stall_started = 1'b1;
-        while (source_position < int'(burst_start[stall_burst + 1])) next_clk();
-        $display("[%0.3f ns] first sample of burst %0d offered, %0d LLRs taken", $realtime, stall_burst + 1,
-                 received_count);
-        repeat (STALL_AFTER * window * SYMBOL_CYCLES) next_clk();
+        while (source_position < int'(burst_start[stall_burst + 1])
+               && cycle - last_take < STALL_AFTER * window * SYMBOL_CYCLES)
+          next_clk();
+        if (source_position >= int'(burst_start[stall_burst + 1])) begin
+          $display("[%0.3f ns] first sample of burst %0d offered, %0d LLRs taken", $realtime, stall_burst + 1,
+                   received_count);
+          repeat (STALL_AFTER * window * SYMBOL_CYCLES) next_clk();
+        end else begin
+          $display("[%0.3f ns] no sample taken for %0d cycles in the discard at sample %0d, %0d LLRs taken",
+                   $realtime, cycle - last_take, source_position, received_count);
+        end
         llr_tready = 1'b1;
         stall_count++;
         $display("[%0.3f ns] llr_tready high again at sample %0d", $realtime, source_position);

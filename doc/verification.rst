@@ -64,22 +64,24 @@ apb_reset          presetn alone while a burst runs, presetn while a set is in  
                    registers are written and read on clk (see Test mode below).
 stall_short        llr_tready low for exactly ``56W`` cycles four times in a       none
                    480-symbol burst, with random gaps between. No LLR is lost.
-stall_long         llr_tready low for 6,000 cycles. OVERRUN is set and the         D3
+stall_long         llr_tready low for 6,000 cycles. OVERRUN is set and the         D3, D40
                    output is compared with the truncation alternative of the
-                   same length.
+                   same length. The discard and the next burst wait for the
+                   banks, and the run waits 3,200 cycles after the last sample
+                   for that burst's LLRs.
 framing            The register checks (refused writes with CFG_ERR and            none
                    apb_slverr, read-only and unmapped addresses, reserved bits,
                    write one to clear), then stray samples, TUSER without
                    TLAST, TLAST off a symbol boundary, BURST_LEN cut and short
                    and two bursts with no symbol. The source has random gaps
                    and llr_tready is random.
-reset_settings     Four bursts, each after rst_n alone with presetn high. All      R12, S1
+reset_settings     Four bursts, each after rst_n alone with presetn high. All      R12, S1, D38
                    four settings registers are written with a new legal set
                    while rst_n is held, the last write ending 1, 2, 4 or 8 pclk
                    cycles before the release, and the burst is offered from the
                    first cycle after it. Its LLRs must be those of the new set,
                    and the last burst is cut by its new BURST_LEN.
-shorter_windows    Six trains with llr_tready high, each ending in a burst with    D1
+shorter_windows    Six trains with llr_tready high, each ending in a burst with    D1, D39
                    shorter windows than a burst before it: W = 16 after 32,
                    after 32 and 32 and after 32, 20 and 20, W = 16 after 18, and
                    W = 17 and 19 after 32. Each burst's settings are loaded
@@ -88,12 +90,14 @@ shorter_windows    Six trains with llr_tready high, each ending in a burst with 
                    stays clear, and the least gap after every TLAST is checked
                    against ``32W + 64`` cycles. A train starts once the output
                    of the one before is idle.
-discard_start      A first sample with TUSER while the rest of a burst is being    D3
+discard_start      A first sample with TUSER while the rest of a burst is being    D3, D40
                    discarded. Three BURST_LEN cuts at 128 symbols and W = 32,
                    with 4, 30 and 64 samples discarded, each followed by a
                    40-symbol burst. Then a 190-symbol burst at W = 20 with no
                    TLAST, with llr_tready low from its second window until two
-                   windows after the next burst (47 symbols) is offered. That
+                   windows after the next burst (47 symbols) is offered, or
+                   until no sample has been taken for two windows, since the
+                   discard waits for the banks that the stall holds. That
                    burst overruns, and its OVERRUN must be set before the next
                    burst is offered; the bench then clears it, so OVERRUN must
                    be clear at the end. Every other burst gives all its LLRs.
@@ -106,6 +110,9 @@ port rules below:
   llr_tready low, and llr_tvalid does not fall before the transfer,
 - sample_tready is low for seven cycles after a sample is taken, and a sample
   of an open burst offered at once is taken eight cycles after the one before,
+  except a sample of an overrunning burst from the start of the long stall on,
+- a sample discarded after a BURST_LEN cut and offered at once is taken by the
+  later of its slot and ``32W + 64`` cycles after the cut,
 - sample_tready and llr_tvalid are low while rst_n is asserted and for two
   cycles after, and apb_ready is low while presetn is asserted and for two
   pclk cycles after,

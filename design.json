@@ -69,7 +69,6 @@
       "+test=noise_free",
       "+test=back_to_back",
       "+test=short_last",
-      "+test=shortest",
       "+test=partial_window",
       "+test=core_reset",
       "+test=apb_reset",
@@ -77,7 +76,6 @@
       "+test=stall_long",
       "+test=framing",
       "+test=reset_settings",
-      "+test=shorter_windows",
       "+test=discard_start"
     ]
   },

@@ -23,11 +23,17 @@ class Case:
         self.sent = []
         self.extra_status = 0
         self.overrun_burst = None
+        self.idle_before = []
 
-    def burst(self, length, settings=None, phase=None, esn0_db=12.0, extra=0, tlast=True):
+    def group(self, seed):
+        """Draws the bursts from here on from their own seed, so that they stay as they were in a case of their own."""
+        self.rng = np.random.default_rng(seed)
+
+    def burst(self, length, settings=None, phase=None, esn0_db=12.0, extra=0, tlast=True, idle_before=False):
         """Adds a burst of `length` symbols and `extra` samples of a further symbol.
 
-        With tlast False the burst is left open, to be ended by the next burst's first sample.
+        With tlast False the burst is left open, to be ended by the next burst's first sample. With idle_before
+        the bench offers the burst only once the output of the bursts before it is idle.
         """
         settings = settings or Settings()
         if phase is None:
@@ -38,6 +44,7 @@ class Case:
             self.samples.append((r_i, r_q, index == 0, tlast and index == len(signal) - 1))
         self.settings.append(settings)
         self.sent.append(sent)
+        self.idle_before.append(idle_before)
 
     def stray(self, count):
         for r_i, r_q in self.rng.integers(-200, 200, (count, 2)):
@@ -91,6 +98,7 @@ def write_case(case, directory):
     write_hex(os.path.join(directory, "llrs.hex"), stream, 5)
     write_hex(os.path.join(directory, "symbols.hex"), symbols, 1)
     write_hex(os.path.join(directory, "status.hex"), [status | case.extra_status], 8)
+    write_hex(os.path.join(directory, "idle_before.hex"), [int(flag) for flag in case.idle_before], 1)
 
     bit_errors = 0
     for word, c in zip(stream, symbols):
@@ -124,16 +132,29 @@ def back_to_back():
 
 
 def short_last():
+    # short last windows, a train of one-window bursts of 1 to 32 symbols, then trains in which the last burst
+    # has shorter windows than a burst before it that still holds banks, each group on its own seed
     case = Case(104)
     for length, window in [(33, 32), (17, 16), (40, 32), (1, 16), (65, 32), (70, 32), (33, 16), (40, 16)]:
         case.burst(length, Settings(bcjr_len=window))
-    return case
 
-
-def shortest():
-    case = Case(105)
+    case.group(105)
     for length in [1, 32, 2, 17, 8, 31, 4, 24]:
         case.burst(length)
+
+    # each train starts once the output is idle
+    case.group(113)
+    trains = [
+        [(40, Settings()), (64, Settings(bcjr_len=16, obs_len=6))],
+        [(40, Settings()), (40, Settings()), (64, Settings(bcjr_len=16))],
+        [(64, Settings()), (80, Settings(bcjr_len=17))],
+        [(40, Settings()), (30, Settings(bcjr_len=20)), (30, Settings(bcjr_len=20)), (64, Settings(bcjr_len=16))],
+        [(40, Settings(bcjr_len=18)), (64, Settings(bcjr_len=16))],
+        [(64, Settings()), (80, Settings(bcjr_len=19))],
+    ]
+    for train in trains:
+        for position, (length, settings) in enumerate(train):
+            case.burst(length, settings, idle_before=position == 0)
     return case
 
 
@@ -198,23 +219,6 @@ def reset_settings():
     return case
 
 
-def shorter_windows():
-    # trains in which the last burst has shorter windows than a burst before it that still holds banks
-    case = Case(113)
-    trains = [
-        [(40, Settings()), (64, Settings(bcjr_len=16, obs_len=6))],
-        [(40, Settings()), (40, Settings()), (64, Settings(bcjr_len=16))],
-        [(64, Settings()), (80, Settings(bcjr_len=17))],
-        [(40, Settings()), (30, Settings(bcjr_len=20)), (30, Settings(bcjr_len=20)), (64, Settings(bcjr_len=16))],
-        [(40, Settings(bcjr_len=18)), (64, Settings(bcjr_len=16))],
-        [(64, Settings()), (80, Settings(bcjr_len=19))],
-    ]
-    for train in trains:
-        for length, settings in train:
-            case.burst(length, settings)
-    return case
-
-
 def discard_start():
     # a burst whose first sample comes while the rest of a burst is discarded, after a BURST_LEN cut at
     # W = 32 with tails of 4, 30 and 64 samples, and after an OVERRUN at W = 20
@@ -229,8 +233,8 @@ def discard_start():
     return case
 
 
-RUNS = [workload, noise_free, back_to_back, short_last, shortest, partial_window,
-        core_reset, apb_reset, stall_short, stall_long, framing, reset_settings, shorter_windows, discard_start]
+RUNS = [workload, noise_free, back_to_back, short_last, partial_window, core_reset, apb_reset, stall_short,
+        stall_long, framing, reset_settings, discard_start]
 
 
 def generate(root):

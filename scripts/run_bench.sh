@@ -16,8 +16,8 @@ shift $((OPTIND - 1))
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload noise_free back_to_back short_last shortest partial_window core_reset apb_reset
-        stall_short stall_long framing reset_settings shorter_windows discard_start)
+  runs=(workload noise_free back_to_back short_last partial_window core_reset apb_reset stall_short stall_long
+        framing reset_settings discard_start)
 fi
 
 build=build/bench${lanes:+/lanes$lanes}

@@ -167,6 +167,7 @@ module cpm_detector_tb;
   logic [17:0] llr_memory [MAX_LLRS];
   logic [1:0]  symbol_memory [MAX_LLRS];
   logic [31:0] status_memory [1];
+  logic        idle_before [MAX_BURSTS];
   int          sample_count;
   int          llr_count;
   int          burst_count;
@@ -201,10 +202,10 @@ module cpm_detector_tb;
     int position;
     int length;
     int cut;
-    string names [8];
+    string names [9];
 
     names = '{"counts.hex", "samples.hex", "settings.hex", "burst_start.hex", "burst_llrs.hex", "llrs.hex",
-              "symbols.hex", "status.hex"};
+              "symbols.hex", "status.hex", "idle_before.hex"};
     all_found = 1'b1;
     foreach (names[i]) begin
       read_case_file(names[i], found);
@@ -223,6 +224,7 @@ module cpm_detector_tb;
     foreach (burst_body[i]) burst_body[i] = 1'b0;
     foreach (discard_burst[i]) discard_burst[i] = -1;
     foreach (llr_burst[i]) llr_burst[i] = 0;
+    foreach (idle_before[i]) idle_before[i] = 1'b0;
     status_memory[0] = '0;
 
     $readmemh({case_dir, "/counts.hex"}, counts);
@@ -242,6 +244,7 @@ module cpm_detector_tb;
     $readmemh({case_dir, "/llrs.hex"}, llr_memory);
     $readmemh({case_dir, "/symbols.hex"}, symbol_memory);
     $readmemh({case_dir, "/status.hex"}, status_memory);
+    $readmemh({case_dir, "/idle_before.hex"}, idle_before);
 
     // consistency of the case files
     total = 0;
@@ -783,7 +786,6 @@ module cpm_detector_tb;
   endtask
 
   bit hold_settings [MAX_BURSTS];
-  bit idle_before [MAX_BURSTS];
 
   // the burst is offered only once every sample before it is taken and the flush bound has passed
   task automatic wait_output_idle(input int burst);
@@ -1562,7 +1564,7 @@ module cpm_detector_tb;
   endtask
 
   // each burst offered at once after a TLAST must have had its settings loaded before that TLAST
-  task automatic check_shorter_windows();
+  task automatic check_prompt_starts();
     for (int burst = 1; burst < burst_count; burst++) begin
       if (idle_before[burst])
         continue;
@@ -1644,8 +1646,8 @@ module cpm_detector_tb;
       check_stalls();
     if (test_name == "back_to_back")
       check_back_to_back();
-    if (test_name == "shorter_windows")
-      check_shorter_windows();
+    if (test_name == "short_last")
+      check_prompt_starts();
     if (test_name == "discard_start")
       report_discard_starts();
     if (error_count != 0)
@@ -1746,10 +1748,12 @@ module cpm_detector_tb;
         early_settings = 1'b1;
         decoy_writes = 1'b1;
       end
-      "short_last": early_settings = 1'b1;
-      "shortest": begin
+      "short_last": begin
         early_settings = 1'b1;
         print_burst_flush = 1'b1;
+        resync_bursts = 1'b1;
+        if (status_memory[0][OVERRUN])
+          fail("case: short_last expects OVERRUN");
       end
       "core_reset": begin
         sink_mode = 1;
@@ -1777,15 +1781,6 @@ module cpm_detector_tb;
       "reset_settings": begin
         resync_bursts = 1'b1;
         foreach (hold_settings[i]) hold_settings[i] = 1'b1;
-      end
-      // a burst with longer windows than the one before starts a new train once the output is idle
-      "shorter_windows": begin
-        early_settings = 1'b1;
-        resync_bursts = 1'b1;
-        for (int burst = 1; burst < burst_count; burst++)
-          idle_before[burst] = settings_memory[4 * burst + 1][13:8] > settings_memory[4 * burst - 3][13:8];
-        if (status_memory[0][OVERRUN])
-          fail("case: shorter_windows expects OVERRUN");
       end
       "discard_start": begin
         early_settings = 1'b1;
@@ -1859,7 +1854,6 @@ module cpm_detector_tb;
     last_waits = 0;
     foreach (burst_go[i]) burst_go[i] = 1'b0;
     foreach (hold_settings[i]) hold_settings[i] = 1'b0;
-    foreach (idle_before[i]) idle_before[i] = 1'b0;
     foreach (burst_mismatches[i]) burst_mismatches[i] = 0;
     stall_started = 1'b0;
     overrun_cleared = 1'b0;

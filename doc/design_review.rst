@@ -49,7 +49,7 @@ Plan review
      - serious
      - A window length written during one burst was used for the last windows of the burst before.
      - The core keeps a pending copy and an active copy per burst, and each bank keeps its own window descriptor.
-     - Bench runs back_to_back, short_last and shortest (settings written during the burst before).
+     - Bench runs back_to_back and short_last (settings written during the burst before).
    * - R7
      - serious
      - After a one-symbol last window at W = 32, a burst at W = 8 needed a second bank before any was free.
@@ -59,7 +59,7 @@ Plan review
      - moderate
      - Back-to-back one-window bursts ran a warm-up that fed nothing, so the flush grew by 512 cycles a burst.
      - A recursion whose result feeds nothing is skipped.
-     - Bench run shortest: eight bursts, each flush at most 1,122 cycles against 3,200.
+     - Bench run short_last: a train of eight one-window bursts, each flush at most 1,122 cycles against 3,200.
    * - R9
      - moderate
      - At eight lanes two states a cycle needed two history reads, and at three lanes a destination straddled two cycles.
@@ -140,7 +140,7 @@ Faults found since
      - moderate
      - When the window before a burst's first window was the last of its burst, an empty step ran the new window's final recursion before its successor's warm-up, with the wrong start.
      - The burst's first window stays in the warm-up place while the burst before it flushes.
-     - Sequencer test with random bursts, and bench runs short_last and shortest.
+     - Sequencer test with random bursts, and bench run short_last.
    * - D3
      - moderate
      - The discard after an overrun waited for a free bank, which stalled the real-time source.
@@ -325,7 +325,7 @@ Faults found since
      - serious
      - A burst with shorter windows than the burst before it, started with two banks free (W = 16 after a two-window burst at W = 32). Its third window needed a bank 1,024 cycles after its first sample, about 30 cycles before the earlier burst's first window was released, so it overran with llr_tready high.
      - The start rule takes a first sample with three banks free, with two when the burst's windows are at least as long as every held window, or with two while the held windows are in their final and forward recursions (specification, Least gap between bursts).
-     - Bench run shorter_windows.
+     - Bench run short_last (its six trains).
    * - D40
      - serious
      - A burst whose first sample came during the discard after a BURST_LEN cut or an overrun. sample_tready was high during the discard whatever the banks, so the sample was taken with fewer than two banks free and the burst ended at once with OVERRUN and no LLR.

@@ -13,7 +13,7 @@ Running the bench
 -----------------
 
 ``bash scripts/run_bench.sh`` builds the bench under ``build/bench`` and runs
-all fourteen runs, or only those named on the command line. ``-l LANES`` builds
+all twelve runs, or only those named on the command line. ``-l LANES`` builds
 the design with another lane count. ``-r 1`` starts every register that has
 no reset at all ones and ``-r 2`` at random values, in place of zeros. The
 mutant check of the sign-off starts at all ones, so a run that depends on the
@@ -21,7 +21,7 @@ power-up state should be repeated with ``-r 1``. A run passes when the last
 line of its log (``build/bench/RUN.log``) is ``BENCH PASS``, and the script
 prints the ``FIGURE`` lines and the least gaps of each run.
 
-The build takes about 32 s with four jobs, and the fourteen runs take about
+The build takes about 32 s with four jobs, and the twelve runs take about
 3 s together.
 
 Runs
@@ -43,13 +43,21 @@ back_to_back       Burst B is offered in the slot after the TLAST of burst A and
                    OBS_LEN and METRIC_SHIFT written while A runs. Decoy values
                    are written first, so the real ones are written while a set
                    is in transit. Burst C follows at another phase and OBS_LEN.
-short_last         Eight bursts with short last windows at W = 32 and 16,          R6, R7, D1, D2
-                   including the 65-then-70-symbol train and a one-symbol last
-                   window. The least gap after every TLAST is checked against
-                   ``32W + 64`` cycles.
-shortest           A train of eight one-window bursts of 1 to 32 symbols. Each     R6, R8, D2
-                   flush is printed and must stay within 3,200 cycles (1,122 at
-                   most).
+short_last         Thirty-one bursts with llr_tready high. First eight bursts      R6, R7, R8, D1,
+                   with short last windows at W = 32 and 16, including the         D2, D39
+                   65-then-70-symbol train and a one-symbol last window. Then a
+                   train of eight one-window bursts of 1 to 32 symbols. Then six
+                   trains, each ending in a burst with shorter windows than a
+                   burst before it: W = 16 after 32, after 32 and 32 and after
+                   32, 20 and 20, W = 16 after 18, and W = 17 and 19 after 32.
+                   Each burst's settings are loaded while the one before runs,
+                   and it is offered in the slot after that burst's TLAST. Only
+                   a train waits until the output of the bursts before it is
+                   idle. The least gap after every TLAST is checked against
+                   ``32W + 64`` cycles (1,071 at most). Each flush is printed
+                   and must stay within 3,200 cycles. The one-window train
+                   flushes in 1,122 cycles at most and the run in 1,650. Every
+                   symbol gives its LLR, and OVERRUN stays clear.
 partial_window     Four 52-symbol bursts with a 20-symbol last window, OBS_LEN     R10
                    2 and 6, METRIC_SHIFT 17 and 19, LLR_SHIFT 1 and 3.
 core_reset         rst_n alone in the middle of a burst on other settings, a       R12, S1
@@ -81,15 +89,6 @@ reset_settings     Four bursts, each after rst_n alone with presetn high. All   
                    cycles before the release, and the burst is offered from the
                    first cycle after it. Its LLRs must be those of the new set,
                    and the last burst is cut by its new BURST_LEN.
-shorter_windows    Six trains with llr_tready high, each ending in a burst with    D1, D39
-                   shorter windows than a burst before it: W = 16 after 32,
-                   after 32 and 32 and after 32, 20 and 20, W = 16 after 18, and
-                   W = 17 and 19 after 32. Each burst's settings are loaded
-                   while the one before runs, and it is offered in the slot
-                   after that burst's TLAST. Every symbol gives its LLR, OVERRUN
-                   stays clear, and the least gap after every TLAST is checked
-                   against ``32W + 64`` cycles. A train starts once the output
-                   of the one before is idle.
 discard_start      A first sample with TUSER while the rest of a burst is being    D3, D40
                    discarded. Three BURST_LEN cuts at 128 symbols and W = 32,
                    with 4, 30 and 64 samples discarded, each followed by a
@@ -141,7 +140,7 @@ the expected stream with the overrunning burst cut after its first K windows,
 and every word is compared with it. A length that matches no alternative
 fails.
 
-In reset_settings and shorter_windows the comparison follows llr_tuser: the
+In reset_settings and short_last the comparison follows llr_tuser: the
 n-th burst received is compared with the n-th burst of the case that has
 LLRs. A burst that ends early fails at the next llr_tuser without shifting
 the bursts after it, and a transfer past a burst's last LLR fails.

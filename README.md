@@ -69,7 +69,7 @@ Closed: the specification with its floorplan and clocking
 (`doc/specification.rst`), the interface (`doc/interface.rst`), the review
 table (`doc/design_review.rst`), the verification notes
 (`doc/verification.rst`), the bit-true model (`model/`), the RTL (`rtl/`,
-LANES = 3), the testbench (`tb/`, eleven runs, all passing), the mode
+LANES = 3), the testbench (`tb/`, twelve runs, all passing), the mode
 constraints (`constraints/`), the flow scripts for every stage (`flow/`),
 and the hand-off views of r47, which r50 wrote again byte for byte
 (`handoff/`, `doc/integration.rst`), from a database that is not signed
@@ -140,7 +140,7 @@ sign-off command. Only SIGNOFF PASS from `signoff` counts as signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model checks, sign-off lock, design, bench and mutants, the bench at LANES 3 and 8, the flow through global placement with its checks, and the early sign-off on the placed database |
-| `make bench` | the eleven bench runs in Verilator |
+| `make bench` | the twelve bench runs in Verilator |
 | `make synth`, `make floorplan`, `make place` | the flow, each stage from the saved database of the one before, in `build/flow` |
 | `make check-floorplan ODB=...` | the floorplan and scan-target check on a database |
 | `make fourstate` | the four-state simulation of the synthesized netlist |

@@ -227,9 +227,15 @@ def discard_start():
     for tail in [4, 30, 64]:
         case.burst(128 + tail // 4, cut, extra=tail % 4, tlast=False)
         case.burst(40, cut)
+
+    # a cut whose discard ends at its TLAST, so the stray sample after it sets FRAMING_ERR
+    case.burst(132, cut)
+    case.stray(1)
+    case.burst(40, cut)
+
+    case.overrun_burst = len(case.settings)
     case.burst(190, Settings(bcjr_len=20), esn0_db=10.0, tlast=False)
     case.burst(47, Settings(bcjr_len=20))
-    case.overrun_burst = 6
     return case
 
 

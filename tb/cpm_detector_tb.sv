@@ -1583,7 +1583,7 @@ module cpm_detector_tb;
 
     for (int burst = 1; burst < burst_count; burst++) begin
       first = int'(burst_start[burst]);
-      if (!sample_memory[first - 1][33] && first < source_position)
+      if (!sample_memory[first - 1][33] && burst_body[first - 1] && first < source_position)
         $display("[%0.3f ns] burst %0d: first sample taken %0d cycles after the last discarded sample of burst %0d",
                  $realtime, burst, take_cycle[first] - take_cycle[first - 1], burst - 1);
     end

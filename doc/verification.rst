@@ -92,14 +92,19 @@ reset_settings     Four bursts, each after rst_n alone with presetn high. All   
 discard_start      A first sample with TUSER while the rest of a burst is being    D3, D40
                    discarded. Three BURST_LEN cuts at 128 symbols and W = 32,
                    with 4, 30 and 64 samples discarded, each followed by a
-                   40-symbol burst. Then a 190-symbol burst at W = 20 with no
-                   TLAST, with llr_tready low from its second window until two
-                   windows after the next burst (47 symbols) is offered, or
-                   until no sample has been taken for two windows, since the
-                   discard waits for the banks that the stall holds. That
-                   burst overruns, and its OVERRUN must be set before the next
-                   burst is offered; the bench then clears it, so OVERRUN must
-                   be clear at the end. Every other burst gives all its LLRs.
+                   40-symbol burst. A fourth cut discards 16 samples up to its
+                   TLAST, and the stray sample after it, with no TUSER and no
+                   burst open, must set FRAMING_ERR. A 40-symbol burst follows.
+                   Then a 190-symbol burst at W = 20 with no TLAST, with
+                   llr_tready low from its second window until two windows
+                   after the next burst (47 symbols) is offered, or until no
+                   sample has been taken for two windows, since the discard
+                   waits for the banks that the stall holds. That burst
+                   overruns, and its OVERRUN must be set before the next burst
+                   is offered. The bench then clears it, so OVERRUN must be
+                   clear at the end. In the run the stall ends once no sample
+                   has been taken for 1,280 cycles, and the overrunning burst
+                   keeps five windows. Every other burst gives all its LLRs.
 =================  ==============================================================  ==================
 
 The review rows are those of the design review. Every run also checks the

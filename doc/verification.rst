@@ -22,7 +22,7 @@ line of its log (``build/bench/RUN.log``) is ``BENCH PASS``, and the script
 prints the ``FIGURE`` lines and the least gaps of each run.
 
 The build takes about 32 s with four jobs, and the twelve runs take about
-3 s together.
+2 s together.
 
 Runs
 ----

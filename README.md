@@ -119,7 +119,8 @@ it was started as `RUN=rNN make signoff`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `22b1543`. It last changed at `b6bc937`. A later
+The RTL is frozen at commit `22b1543`. It last changed at `236fe08` (review
+rows D38 to D40). A later
 change to `rtl/` names in its commit message the report, review row or
 failing test that calls for it. The outline derived by
 `flow/config.mk` (2,871.32 um by 1,914.88 um) is held by the locked goal on

@@ -132,8 +132,9 @@ def back_to_back():
 
 
 def short_last():
-    # short last windows, a train of one-window bursts of 1 to 32 symbols, then trains in which the last burst
-    # has shorter windows than a burst before it that still holds banks, each group on its own seed
+    # short last windows, a train of one-window bursts of 1 to 32 symbols, trains in which the last burst has
+    # shorter windows than a burst before it that still holds banks, and a two-window train at W = 24, each group
+    # on its own seed
     case = Case(104)
     for length, window in [(33, 32), (17, 16), (40, 32), (1, 16), (65, 32), (70, 32), (33, 16), (40, 16)]:
         case.burst(length, Settings(bcjr_len=window))
@@ -155,6 +156,11 @@ def short_last():
     for train in trains:
         for position, (length, settings) in enumerate(train):
             case.burst(length, settings, idle_before=position == 0)
+
+    # once the banks of the W = 32 bursts are empty, the second burst must start in the slot after the TLAST
+    case.group(115)
+    case.burst(48, Settings(bcjr_len=24), idle_before=True)
+    case.burst(40, Settings(bcjr_len=24))
     return case
 
 

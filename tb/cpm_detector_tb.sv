@@ -569,6 +569,7 @@ module cpm_detector_tb;
 
   // least gap after a TLAST, for a burst offered in the cycle after it
   int burst_gap [MAX_BURSTS];
+  bit burst_next_slot [MAX_BURSTS];
   bit gap_check;
 
   // An earlier burst sets W only while its last LLR is still to come at the edge that took the last sample of the
@@ -591,6 +592,30 @@ module cpm_detector_tb;
     return window;
   endfunction
 
+  // one window before the burst, or two when the burst's windows are at least as long
+  function automatic bit next_slot_windows(int burst);
+    int symbols;
+    int window;
+
+    symbols = int'(burst_llrs[burst - 1]);
+    window = int'(settings_memory[4 * (burst - 1) + 1][13:8]);
+    if (symbols == 0 || burst_cut[burst - 1] >= 0)
+      return 1'b0;
+    return symbols <= window || symbols <= 2 * window && int'(settings_memory[4 * burst + 1][13:8]) >= window;
+  endfunction
+
+  // A burst whose last LLR has been taken holds no bank. When every burst before the one that ended had sent its
+  // last LLR by that burst's first sample, no earlier burst holds banks at its TLAST.
+  function automatic bit earlier_bursts_done(int ended);
+    longint start_take;
+
+    start_take = take_cycle[burst_start[ended]];
+    for (int earlier = resume_burst; earlier < ended; earlier++)
+      if (burst_llrs[earlier] != 0 && (burst_end_cycle[earlier] < 0 || burst_end_cycle[earlier] > start_take))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic int cut_limit(int burst, output int window, output int window_burst);
     window = gap_window(burst, take_cycle[burst_cut[burst]], window_burst);
     return GAP_FACTOR * window + GAP_MARGIN;
@@ -602,6 +627,7 @@ module cpm_detector_tb;
     int window_burst;
     int limit;
     longint gap;
+    string expected;
 
     first = int'(burst_start[burst]);
     if (!prompt || first != burst_last_sample[burst - 1] + 1 || !sample_memory[first - 1][33]) begin
@@ -614,11 +640,20 @@ module cpm_detector_tb;
     gap = now - tlast_take;
     limit = GAP_FACTOR * window + GAP_MARGIN;
     burst_gap[burst] = int'(gap);
-    $display("[%0.3f ns] gap %0d cycles from the TLAST of burst %0d to burst %0d, limit %0d at W = %0d of burst %0d",
-             $realtime, gap, burst - 1, burst, limit, window, window_burst);
+    burst_next_slot[burst] = next_slot_windows(burst) && earlier_bursts_done(burst - 1);
+    expected = "";
+    if (burst_next_slot[burst])
+      expected = ", expected 8";
+    $display("[%0.3f ns] gap %0d cycles from the TLAST of burst %0d to burst %0d, limit %0d at W = %0d of burst %0d%s",
+             $realtime, gap, burst - 1, burst, limit, window, window_burst, expected);
     if (gap_check && gap > limit)
       fail($sformatf("burst %0d taken %0d cycles after the TLAST of burst %0d, limit %0d at W = %0d of burst %0d",
                      burst, gap, burst - 1, limit, window, window_burst));
+
+    // with no earlier burst holding banks
+    if (gap_check && burst_next_slot[burst] && gap != 8)
+      fail($sformatf("burst %0d taken %0d cycles after the TLAST of burst %0d, expected the next slot (8)", burst,
+                     gap, burst - 1));
   endfunction
 
   function automatic void show_cut_gap(int burst, longint gap);
@@ -1563,7 +1598,8 @@ module cpm_detector_tb;
                      burst_gap[1]));
   endtask
 
-  // each burst offered at once after a TLAST must have had its settings loaded before that TLAST
+  // Each burst offered at once after a TLAST must have had its settings loaded before that TLAST. One that follows
+  // the first burst of a train must be held to the next slot wherever the windows call for it.
   task automatic check_prompt_starts();
     for (int burst = 1; burst < burst_count; burst++) begin
       if (idle_before[burst])
@@ -1571,6 +1607,8 @@ module cpm_detector_tb;
       if (burst_gap[burst] < 0)
         fail($sformatf("bench: burst %0d was not offered in the cycle after the TLAST of burst %0d", burst,
                        burst - 1));
+      else if (idle_before[burst - 1] && next_slot_windows(burst) && !burst_next_slot[burst])
+        fail($sformatf("bench: burst %0d, after the first burst of a train, was not held to the next slot", burst));
       if (write_cycle[burst] >= 0 && loaded_cycle[burst] >= take_cycle[burst_last_sample[burst - 1]])
         fail($sformatf("bench: settings of burst %0d loaded in cycle %0d, not before the TLAST of burst %0d (%0d)",
                        burst, loaded_cycle[burst], burst - 1, take_cycle[burst_last_sample[burst - 1]]));
@@ -1862,6 +1900,7 @@ module cpm_detector_tb;
     live_position = 0;
     foreach (take_cycle[i]) take_cycle[i] = 0;
     foreach (burst_gap[i]) burst_gap[i] = -1;
+    foreach (burst_next_slot[i]) burst_next_slot[i] = 1'b0;
     foreach (burst_end_cycle[i]) burst_end_cycle[i] = -1;
     foreach (write_cycle[i]) write_cycle[i] = -1;
     foreach (loaded_cycle[i]) loaded_cycle[i] = -1;

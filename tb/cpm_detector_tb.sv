@@ -1419,6 +1419,9 @@ module cpm_detector_tb;
       fail($sformatf("STATUS %08h in test mode, expected CONFIG_LOADED and CFG_ERR alone", status));
     write_register(ADDR_STATUS, 32'h0000_0100);
     expect_register(ADDR_STATUS, 32'h0000_0001, 32'h0000_0F07, "STATUS after clearing CFG_ERR in test mode");
+
+    // presetn alone leaves the core's count, so the status word must cross again
+    expect_register(ADDR_BURST_COUNT, 32'(bursts_expected), 32'hFFFF_FFFF, "BURST_COUNT after presetn in test mode");
   endtask
 
   task automatic run_register_checks();

@@ -43,13 +43,16 @@ back_to_back       Burst B is offered in the slot after the TLAST of burst A and
                    OBS_LEN and METRIC_SHIFT written while A runs. Decoy values
                    are written first, so the real ones are written while a set
                    is in transit. Burst C follows at another phase and OBS_LEN.
-short_last         Thirty-one bursts with llr_tready high. First eight bursts      R6, R7, R8, D1,
+short_last         Thirty-three bursts with llr_tready high. First eight bursts    R6, R7, R8, D1,
                    with short last windows at W = 32 and 16, including the         D2, D39
                    65-then-70-symbol train and a one-symbol last window. Then a
                    train of eight one-window bursts of 1 to 32 symbols. Then six
                    trains, each ending in a burst with shorter windows than a
                    burst before it: W = 16 after 32, after 32 and 32 and after
                    32, 20 and 20, W = 16 after 18, and W = 17 and 19 after 32.
+                   Last a train of 48 and 40 symbols at W = 24, whose second
+                   burst must be taken 8 cycles after the TLAST of the first
+                   once the banks of the W = 32 bursts are empty.
                    Each burst's settings are loaded while the one before runs,
                    and it is offered in the slot after that burst's TLAST. Only
                    a train waits until the output of the bursts before it is
@@ -70,6 +73,7 @@ apb_reset          presetn alone while a burst runs, presetn while a set is in  
                    release (one or two wait states), then a burst on the reset
                    values. At the end test_mode is raised under presetn and the
                    registers are written and read on clk (see Test mode below).
+                   BURST_COUNT must then give the core's count again.
 stall_short        llr_tready low for exactly ``56W`` cycles four times in a       none
                    480-symbol burst, with random gaps between. No LLR is lost.
 stall_long         llr_tready low for 6,000 cycles. OVERRUN is set and the         D3, D40
@@ -115,6 +119,10 @@ port rules below:
 - sample_tready is low for seven cycles after a sample is taken, and a sample
   of an open burst offered at once is taken eight cycles after the one before,
   except a sample of an overrunning burst from the start of the long stall on,
+- a burst offered at once after the TLAST of a burst of one window, or of two
+  windows no longer than its own, is taken eight cycles after that TLAST when
+  every earlier burst had sent its last LLR by the first sample of the burst
+  before,
 - a sample discarded after a BURST_LEN cut and offered at once is taken by the
   later of its slot and ``32W + 64`` cycles after the cut,
 - sample_tready and llr_tvalid are low while rst_n is asserted and for two
@@ -125,6 +133,14 @@ port rules below:
 - LOAD_PENDING clears within 400 ns of the last write, BUSY and BURST_COUNT
   follow the core within 24 pclk cycles, and the sticky STATUS bits at the end
   are those of the case.
+
+The start in the slot after a TLAST is checked only where no earlier burst
+can hold banks. The design keeps W' until all its banks are empty, while
+the specification takes W' over the bursts that still hold banks (Least gap
+between bursts). In short_last burst 25, at W = 20, is taken 372 cycles
+after the TLAST of the two-window burst 24 at W = 20, although the W = 32
+burst before them had sent its last LLR. That start is held to the
+``32W + 64`` bound alone (704 cycles).
 
 LLR checks
 ----------
@@ -163,52 +179,55 @@ presetn, raises test_mode, releases presetn between two clk edges and then
 runs its APB master on clk. It checks ID and the reset values, writes INDEX
 and SCALE and a refused WINDOW value, waits for LOAD_PENDING to clear and
 expects STATUS to show CONFIG_LOADED and CFG_ERR alone before clearing
-CFG_ERR. Nothing is shifted, and scan_en stays at 0. The first access waits
-four pclk cycles after the release to stay clear of the pclk-timed reset
-checks.
+CFG_ERR. It then expects BURST_COUNT to read the core's count of the run's
+two bursts, since presetn alone leaves that count in the core and the status
+word must cross to the registers again (interface specification, Resets).
+Nothing is shifted, and scan_en stays at 0. The first access waits four pclk
+cycles after the release to stay clear of the pclk-timed reset checks.
 
 Mutant survivors
 ----------------
 
-The mutant check of the sign-off was passing its bars with the ten survivors
-below. Each was read against the RTL. The one that changes the ports is now
-caught. The others are equivalent at the ports for the reason given.
+The mutant check of the sign-off passed its bars with six survivors in the
+control draw and four in the whole draw. Two of them changed the ports and
+are now caught. Survivor 110 (``burst_sequencer.sv:369``, the clear of
+``held_length`` when the banks empty, stuck at 0) keeps the longest window
+ever started as W', so the second burst of the last train of short_last
+is taken 437 cycles after the TLAST in place of 8. Survivor 19 (``reset_sync.sv:20``, ``rst_n_in``
+of the status crossing's destination synchronizer inverted in test mode)
+holds that crossing in reset while presetn is high, so BURST_COUNT stays 0
+in the test-mode part of apb_reset.
 
-==========================================  ==========================================  ==========================================================
-mutant                                      change                                      outcome
-==========================================  ==========================================  ==========================================================
-ram_512x32.sv:29, u_metric_bank3            read0_issued stuck at 1                     Equivalent. rdata0 then reloads every cycle, but the three
-                                                                                        recursions take bank_rdata only in the cycle after their
-                                                                                        own read, when it holds the same word.
-ram_256x32.sv:41, u_forward_metric_ram0     read0_issued stuck at 1                     Equivalent. The final recursion takes fm_rdata only two
-                                                                                        stages after fm_re, in the cycle after the read.
-metric_queue.sv:57                          busy never reset                            Equivalent. busy is reloaded at every edge, the front-end
-                                                                                        clock gate is open during reset, and the reset
-                                                                                        synchronizer holds the core in reset for at least two
-                                                                                        edges, so busy is 0 before the release. It only drives a
-                                                                                        clock enable.
-core_config.sv:44                           status_word never reset (its BUSY bit)      Equivalent. The bit follows core_busy at every clk edge,
-                                                                                        and core_busy is 0 from the first edge in reset.
-final_recursion.sv:127                      init_re never reset                         Equivalent. The final clock gate is open during reset and
-                                                                                        the next value of init_re is 0 there.
-reference_unit.sv:262                       u1_valid never reset                        Equivalent. u1_valid follows mw_valid, which is reset,
-                                                                                        with the front-end clock running in reset.
-test_clock_mux.sv:8                         clk stuck at 1 at pin A1 of the APB clock   Caught by apb_reset. With test_mode high the registers
-                                            mux                                         get no clock, and every transfer of the test-mode part
-                                                                                        fails to end.
-final_recursion.sv:303                      condition inverted for llr_place            Equivalent. llr_place then holds the place of word 14 in
-                                                                                        the cycle of word 15, which is the same symbol, and it is
-                                                                                        read only with llr_valid.
-final_recursion.sv:320                      done stuck at 0 as the condition of         Equivalent. busy stays high after the first window, which
-                                            ``busy <= 1'b0``                            only keeps the final and LLR clock gates open. Every
-                                                                                        register behind them holds its value while idle.
-warmup_recursion.sv:133                     ``block_best > running`` stuck at 1         Equivalent. Each symbol is then normalized by the best of
-                                                                                        the last block instead of the largest, which adds the same
-                                                                                        offset to every state. The offset stays within 12 bits,
-                                                                                        and it cancels because the final recursion normalizes its
-                                                                                        start by the largest beta_in and forms each LLR as a
-                                                                                        difference.
-==========================================  ==========================================  ==========================================================
+The eight survivors below are not caught. Each was read against the RTL,
+and the sign-off's proof decided none of them. Mutants 91 and 99 were set
+aside by the sign-off's rule for RAM pins and redrawn.
+
+======  ====================================  ==========================================  ===========================================================
+number  mutant                                change                                      outcome
+======  ====================================  ==========================================  ===========================================================
+17      ram_512x32.sv:29, u_metric_bank3      read0_issued stuck at 1                     Not caught. rdata0 then reloads every cycle, but the three
+                                                                                          recursions take bank_rdata only in the cycle after their
+                                                                                          own read, when it holds the same word.
+22      ram_256x32.sv:41,                     read0_issued stuck at 1                     Not caught. The final recursion takes fm_rdata only two
+        u_forward_metric_ram0                                                             stages after fm_re, in the cycle after the read.
+23      metric_queue.sv:57                    busy never reset                            Not caught. busy is reloaded at every edge, the front-end
+                                                                                          clock gate is open during reset, and the reset
+                                                                                          synchronizer holds the core in reset for at least two
+                                                                                          edges, so busy is 0 before the release. It only drives a
+                                                                                          clock enable.
+102     core_config.sv:44                     status_word never reset (its BUSY bit)      Not caught. The bit follows core_busy at every clk edge,
+                                                                                          and core_busy is 0 from the first edge in reset.
+104     final_recursion.sv:127                init_re never reset                         Not caught. The final clock gate is open during reset and
+                                                                                          the next value of init_re is 0 there.
+107     final_recursion.sv:303                condition inverted for llr_place            Not caught. llr_place then holds the place of word 14 in
+                                                                                          the cycle of word 15, which is the same symbol, and it is
+                                                                                          read only with llr_valid.
+108     final_recursion.sv:320                done stuck at 0 as the condition of         Not caught. busy stays high after the first window, which
+                                              ``busy <= 1'b0``                            only keeps the final and LLR clock gates open. Every
+                                                                                          register behind them holds its value while idle.
+111     reference_unit.sv:262                 u1_valid never reset                        Not caught. u1_valid follows mw_valid, which is reset,
+                                                                                          with the front-end clock running in reset.
+======  ====================================  ==========================================  ===========================================================
 
 The mutant check then gives:
 
@@ -216,7 +235,7 @@ The mutant check then gives:
 draw     before                after                 bar
 =======  ====================  ====================  =====
 all      26 of 30 (86.7 %)     27 of 30 (90.0 %)     85 %
-control  14 of 20 (70.0 %)     14 of 20 (70.0 %)     70 %
+control  14 of 20 (70.0 %)     15 of 20 (75.0 %)     70 %
 =======  ====================  ====================  =====
 
 The reset arguments hold in functional operation. In test mode the
@@ -224,14 +243,16 @@ synchronizers are bypassed, so only an rst_n pulse shorter than one clk
 period could leave one of these registers stale, which the interface does
 not describe.
 
-The catch of the clock-mux mutant was confirmed on a copy of the RTL under
-``build/mut`` with ``.A1 (1'b1)`` in the mux, built by a copy of
-``scripts/run_bench.sh`` that starts at all ones. apb_reset then fails with 26
-errors and framing still passes::
+Both catches were confirmed on a copy of the RTL with the mutant written in
+by hand and built by the bench script. With the clear of ``held_length``
+removed, short_last fails from zeros and from all ones, and with the status
+crossing's bypass inverted, apb_reset fails while framing still passes::
 
-  [129894.450 ns] ERROR read 000 did not end within 16 wait states
-  [129901.961 ns] ERROR ID: read 00000000 from 000, expected 43504d03 (mask ffffffff)
-  FAIL apb_reset           0.1 s  BENCH FAIL 26 errors in run apb_reset
+  [964729.359 ns] ERROR burst 32 taken 437 cycles after the TLAST of burst 31, expected the next slot (8)
+  FAIL short_last          1.0 s  BENCH FAIL 1 errors in run short_last
+
+  [130318.665 ns] ERROR BURST_COUNT after presetn in test mode: read 00000000 from 018, expected 00000002 (mask ffffffff)
+  FAIL apb_reset           0.1 s  BENCH FAIL 1 errors in run apb_reset
 
 Gate-level checks
 -----------------

@@ -108,10 +108,11 @@ Open, by class (figures of r50, `signoff/pending`):
   the branch-metric lanes' multipliers, built from nand2 and nand3 cells by
   the sky130hd mapping, hold most of the cells at LANES = 3, the fewest
   lanes allowed (specification, Size);
-- verification: three mutants survive the bench (`read0_issued` of metric
-  bank 3 and forward-metric RAM 0 stuck at 1, `u_metric_queue.busy` never
-  reset), each equivalent at the ports for the reason in
-  `doc/verification.rst`.
+- verification: eight mutants survive the bench, three of the whole draw
+  (`read0_issued` of metric bank 3 and forward-metric RAM 0 stuck at 1,
+  `u_metric_queue.busy` never reset) and five of the control draw, none of
+  them caught, each for the reason in the verification notes (Mutant
+  survivors).
 
 The hand-off views name the run that wrote them in
 `handoff/cpm_detector_manifest.txt`, which names a release run only when

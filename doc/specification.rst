@@ -326,8 +326,9 @@ and window ``t - 3`` gets its LLRs while window ``t`` is written. At the end
 of a burst the remaining work runs in three steps at full recursion speed.
 The last LLR follows the last sample by about ``49W + 100`` cycles (1,668 at
 W = 32), against the limit of 3,200. The bench measures 1,657 cycles on the
-workload. A long train of one-window bursts at W = 32 settles at 2,159
-cycles when every burst holds 32 symbols and the source is always valid.
+workload. A long train of one-window bursts at W = 32 settles at 2,158
+cycles when every burst holds 32 symbols and the source is always valid
+(a train of 64 bursts, given with run r52 in the run records).
 The forward and final recursions of such a burst take longer together than
 the 1,032 cycles from its TLAST to the next, so the train falls behind until
 the least gap holds the source.
@@ -337,8 +338,9 @@ Least gap between bursts
 
 Window k of a burst needs a metric bank ``32Wk`` cycles after its first
 sample. A window held by an earlier burst is released one to four recursions
-later, each of at most ``16W' + 14`` cycles, with W' the longest window of the
-bursts that hold banks. A burst with windows shorter than W' can therefore
+later, each of at most ``16W' + 14`` cycles. W' is the longest window of the
+bursts started since the four banks were last all free, which covers every
+burst that holds banks. A burst with windows shorter than W' can therefore
 need its third bank before the second held window is released. The first
 sample of a burst is taken only while one of these holds (the start rule):
 
@@ -348,9 +350,10 @@ sample of a burst is taken only while one of these holds (the start rule):
 - two banks are free and the two held windows are in their final and forward
   recursions.
 
-With no earlier burst holding banks, sample_tready is high eight cycles after
-the TLAST of a burst of one window, and of a burst of two windows when the
-next burst's windows are at least as long. Otherwise the first sample waits
+When the banks were all free before the burst before it started,
+sample_tready is high eight cycles after the TLAST of a burst of one window,
+and of a burst of two windows when the next burst's windows are at least as
+long. Otherwise the first sample waits
 for the final recursion of the window before the last, which ends about
 ``16W + 60`` cycles after the TLAST when the last window holds 20 symbols or
 more and up to ``32W + 54`` cycles when it holds one. The least gap between

@@ -134,13 +134,13 @@ port rules below:
   follow the core within 24 pclk cycles, and the sticky STATUS bits at the end
   are those of the case.
 
-The start in the slot after a TLAST is checked only where no earlier burst
-can hold banks. The design keeps W' until all its banks are empty, while
-the specification takes W' over the bursts that still hold banks (Least gap
+The start in the slot after a TLAST is checked only where every earlier
+burst had sent its last LLR by the first sample of the burst before, so
+that the banks were all free and W' is that burst's window (Least gap
 between bursts). In short_last burst 25, at W = 20, is taken 372 cycles
-after the TLAST of the two-window burst 24 at W = 20, although the W = 32
-burst before them had sent its last LLR. That start is held to the
-``32W + 64`` bound alone (704 cycles).
+after the TLAST of the two-window burst 24 at W = 20, because the W = 32
+burst before them still held banks when burst 24 started, so W' is 32.
+That start is held to the ``32W + 64`` bound alone (704 cycles).
 
 LLR checks
 ----------

@@ -41,7 +41,7 @@ the step yet, so the figures below are those of `a8b6bd6`.
 | core clock, setup at ss_100C_1v60 | 13.021 ns, WNS >= 0 | passes (+0.032 ns), extracted | r50 sign-off |
 | hold, both modes, every corner | 0.05 ns uncertainty | passes (+0.075 ns) | r50 sign-off |
 | cycles per symbol, source always valid | at most 32 | 32.000 | bench run workload, sign-off bench in r50 |
-| last sample to last LLR | at most 3,200 cycles | 1,657 (workload), 2,159 (long train of one-window bursts at W = 32) | bench run workload, specification (Steps and flush) |
+| last sample to last LLR | at most 3,200 cycles | 1,657 (workload), 2,158 (long train of one-window bursts at W = 32) | bench run workload; the train in `runs/r52_release.rst` |
 | survivor loop | within 32 cycles | last write in cycle 31 at LANES = 3 | RTL assertion, every bench run |
 | starting utilization | 45% | 45.18% for the current netlist on the 2,871.32 x 1,914.88 um die | floorplan check, r50 |
 | size | about 37,000 cells | 104,484 cells at LANES = 3, missed | r50 sign-off |

@@ -122,8 +122,8 @@ reason = "config_loaded is a level, set when the core takes a settings word and 
 [[crossing]]
 scheme = "qualified"
 from = ["u_settings_crossing.dst_data"]
-to = ["u_core_config.pending_cfg"]
-reason = "the held settings word is loaded into pending_cfg only on settings_take, the rising edge out of u_settings_crossing.u_request_sync, and held cannot change until the handshake is back at idle"
+to = ["u_core_config.pending_cfg", "u_sample_interface.sample_tready"]
+reason = "the held settings word is loaded into pending_cfg, and its window length steers sample_tready, only on settings_take, the rising edge out of u_settings_crossing.u_request_sync, and held cannot change until the handshake is back at idle"
 
 [[crossing]]
 scheme = "qualified"

@@ -315,7 +315,7 @@ Faults found since
      - moderate
      - The ECO session reads the extractions and estimates no parasitics, so repair_design judges every net by the wire load model (EST-0027). A routed net over the slew limit on the extraction passes it unchanged, and the resize step after it finds no stronger cell for a driver at its largest size (r47: 62 slew pins after the last round, on six signal nets behind an sdfrbp_2, an a221oi_4, a clkbuf_8 and three buf_16, on the port scan_out[3] behind a buf_6, which the step did not read, and on two clk launch trunks).
      - Before repair_design each signal net over a limit on the extraction, port nets included, takes the next drive strength, a buf_8 beside a logic driver, or a buf_8 halfway to the farther half of a buffer driver's loads. The two clk launch trunks stay open (row D27).
-     - Trial r51 on r47's last ECO database: the signal nets and the port close, with 4 slew pins left on the two trunks (runs/r51_eco_slew_mending.rst). No release run has used the step yet.
+     - Trial r51 on r47's last ECO database: the signal nets and the port close, with 4 slew pins left on the two trunks (runs/r51_eco_slew_mending.rst). Run r52: 178, 32 and 5 nets mended in its three ECO rounds, 3 slew pins left at sign-off, all region buffer inputs at the ends of clk launch trunks (runs/r52_release.rst).
    * - D38
      - serious
      - rst_n asserted, INDEX, WINDOW, BURST_LEN and SCALE written while it was held, then a burst offered at the release. The APB side sent the old set when the core's CONFIG_LOADED fell at the assertion, and the request, cleared only with both sides in reset, stayed pending through the core reset. The core took the old set after the release and decoded the burst with it, and the new set arrived about 150 ns later.

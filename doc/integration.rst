@@ -136,16 +136,16 @@ carry the insertion delay in their arcs with the source latency set to 0, so
 the chip adds only the latency up to the block's clock pins.
 
 The insertion delay that the chip must balance against, over every register
-and SRAM clock pin of the final database of runs r47 and r50, with the hand-off SPEF
+and SRAM clock pin of the final database of run r52, with the hand-off SPEF
 of each corner (``scripts/clock_report.tcl``):
 
 =====  ============  ========  =========  ========  =========
 clock  corner        min (ns)  mean (ns)  max (ns)  skew (ns)
 =====  ============  ========  =========  ========  =========
-clk    ss_100C_1v60  3.534     3.874      4.259     0.724
-clk    ff_n40C_1v95  1.262     1.400      1.556     0.294
-pclk   ss_100C_1v60  2.475     2.569      2.616     0.141
-pclk   ff_n40C_1v95  0.868     0.897      0.914     0.046
+clk    ss_100C_1v60  3.548     3.871      4.278     0.730
+clk    ff_n40C_1v95  1.262     1.390      1.520     0.258
+pclk   ss_100C_1v60  2.544     2.685      2.753     0.209
+pclk   ff_n40C_1v95  0.891     0.937      0.962     0.071
 =====  ============  ========  =========  ========  =========
 
 The SRAM clock pins lie between 0.23 ns before and 0.05 ns after the clk
@@ -206,19 +206,19 @@ the south core edge and one from the north edge. They end at the core edge,
 load                        figure
 ==========================  ==================================================
 SRAMs                       6 mW each, 42 mW for the seven
-standard cells, full load   86.331 mW at tt_025C_1v80, final netlist with
-                            its SPEF (run r50, scripts/idle_power.sh)
-standard cells, idle        5.935 mW (6.9%, limit 15%), same netlist
-static IR drop, VDD         0.99% (17.8 mV) worst, at metric bank 2's supply
+standard cells, full load   86.762 mW at tt_025C_1v80, final netlist with
+                            its SPEF (run r52, scripts/idle_power.sh)
+standard cells, idle        6.273 mW (7.2%, limit 15%), same netlist
+static IR drop, VDD         0.99% (17.9 mV) worst, at metric bank 2's supply
                             pins (1,192.7, 363.5 um), 76 source points
-static IR drop, VSS         0.98% (17.6 mV) worst, at metric bank 2's ground
+static IR drop, VSS         0.98% (17.7 mV) worst, at metric bank 2's ground
                             pins (1,192.7, 363.5 um), 76 source points
 ==========================  ==================================================
 
 The power figures replay the bench's workload into the final netlist, with
 the full-load window from 658.6 to 133,899.7 ns and the idle window (no
 burst, clocks running) from 156,476.2 to 176,476.2 ns, and the activity
-annotates all 409,496 pins. The IR figures are from the sign-off of run r50 with 6 mW per SRAM. The chip
+annotates all 415,535 pins. The IR figures are from the sign-off of run r52 with 6 mW per SRAM. The chip
 must hold its own share of the 3% limit on each rail above the block's pins.
 
 Reserved tracks and rules
@@ -294,16 +294,15 @@ ss_100C_1v60 and hold at ff_n40C_1v95.
 Open items
 ----------
 
-- These views are those of run r47, which r50 wrote again byte for byte,
-  and neither run is signed off. Setup
-  (+0.032 ns at ss) and hold (+0.075 ns at ff) pass, and the routing check,
+- These views are those of run r52, which is not signed off. Setup
+  (+0.062 ns at ss) and hold (+0.078 ns at ff) pass, and the routing check,
   DRC and LVS pass. The clock skew at ss and the insertion delay above
   miss the block's limits. The models carry the block's own slack at each
   corner.
 - The pins carry no antenna values (ANTENNAGATEAREA, ANTENNADIFFAREA) in the
   abstract, so the chip's antenna check sees no gate behind them.
-- The routed block has no antenna net, and slew over 1 ns at 62 pins at
-  ss, the worst 1.31 ns on a clk trunk (runs r47 and r50).
+- The routed block has no antenna net, and slew over 1 ns at 3 pins at
+  ss, the worst 1.189 ns at the end of a clk trunk (run r52).
 - The SRAM Liberty is typical at every corner, and the constraints derate its
   delays by 10% either way instead.
 - The port budgets name a register pin of the block (``-reference_pin``) and
@@ -315,18 +314,18 @@ Figures of the delivered run
 
 .. image:: abstract.png
 
-The abstract of r47 and r50 as written by ``make handoff``.
+The abstract of r52 as written by ``make handoff``.
 
 ====================================  ==============================================================
 item                                  value
 ====================================  ==============================================================
-run and commit                        r50, ``RUN=r50 make signoff`` from ``a8b6bd6``, whose views equal those written from r47's database (``c0a7794``) by ``make handoff`` of ``90f8e4d``
-database                              6_final.odb of r50
-GDS size, raw and compressed          180,570,036 and 23,884,292 bytes
+run and commit                        r52, ``RUN=r52 make signoff`` from ``236fe08``
+database                              6_final.odb of r52
+GDS size, raw and compressed          182,199,406 and 24,114,648 bytes
 signal pins, west, south, east        36, 103, 20
 met5 straps, VDD and VSS              38 and 38
 obstruction rectangles, met2 to met4  207, 59, 1,558
 reserved track segments               1,557 at x = 0.460 + 3.680 k um, outside the SRAMs
-scan chain lengths                    1,338 and seven of 1,337
+scan chain lengths                    four of 1,339 and four of 1,338
 SPEF size                             about 145 MB at each corner
 ====================================  ==============================================================

@@ -60,6 +60,7 @@ r48    c0a7794     clk trees of seven stages, variant e     clock tree   +0.038 
 r49    a4c8862     clock trunks routed in detail alone      detail rt.   not read    -        -          -         0 (trunks)  -
 r50    a8b6bd6     views of r47 committed, release run      sign-off     +0.032      0        +0.075     0         7 (DRT)     0.975 final
 r51    a8b6bd6     ECO step for nets over the limits        ECO db       +0.109      0        +0.085     -         6 (DRT)     -
+r52    236fe08     mended start rule, release run           sign-off     +0.062      0        +0.078     0         7 (DRT)     0.981 final
 =====  ==========  =======================================  ===========  ==========  =======  =========  ========  ==========  ====================
 
 Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
@@ -78,7 +79,7 @@ Records: ``r01_hierarchical.rst``, ``r02_flat.rst``, ``r03_placement.rst``,
 ``r41_release.rst`` (r39 and r41), ``r42_release.rst``, ``r43_pin_patches.rst``,
 ``r44_antenna_trials.rst`` (r44 and r45), ``r46_clock_relays.rst``,
 ``r47_release.rst``, ``r48_clock_stages.rst``, ``r49_trunk_detail_route.rst``,
-``r50_release.rst``, ``r51_eco_slew_mending.rst``.
+``r50_release.rst``, ``r51_eco_slew_mending.rst``, ``r52_release.rst``.
 
 Own checks
 ----------

@@ -356,7 +356,8 @@ and of a burst of two windows when the next burst's windows are at least as
 long. Otherwise the first sample waits
 for the final recursion of the window before the last, which ends about
 ``16W + 60`` cycles after the TLAST when the last window holds 20 symbols or
-more and up to ``32W + 54`` cycles when it holds one. The least gap between
+more and up to ``32W + 54`` cycles when it holds one (two-burst bench
+cases given with run r52 in the run records). The least gap between
 bursts is therefore at most ``32W + 64`` cycles (1,088 at W = 32), with W the
 longest window of the bursts that still have LLRs to send when the burst
 before ends. Later windows of a burst never wait for a bank while llr_tready

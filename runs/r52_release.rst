@@ -126,3 +126,33 @@ train of one-window bursts comes from a bench run, beside r52, of a case of
 printing) on the RTL of ``236fe08``. The flush grew by 24 to 25 cycles a
 burst from 1,122 and stayed at 2,158 from the 44th burst on. The case is
 not committed, as the bench takes at most twelve runs.
+
+Gaps after a burst
+------------------
+
+The gaps that the specification gives in Least gap between bursts were
+measured beside r52 on the RTL of ``236fe08``, with two-burst cases written
+by ``model/gen_cases.py``'s ``Case`` in a scratch folder and played as run
+short_last, whose bench prints the gap after every TLAST. The cases are not
+committed. The first burst starts from idle, so no earlier burst holds
+banks.
+
+===================  ==================  ==========  ============
+first burst          second burst        gap         before mend
+===================  ==================  ==========  ============
+32 symbols, W = 32   40 symbols, W = 32  8           8
+64 symbols, W = 32   40 symbols, W = 32  8           8
+64 symbols, W = 32   40 symbols, W = 16  565         8 (overran)
+65 symbols, W = 32   40 symbols, W = 32  1,071       1,070
+80 symbols, W = 32   40 symbols, W = 32  591         not run
+82 symbols, W = 32   40 symbols, W = 32  571         not run
+84 symbols, W = 32   40 symbols, W = 32  571         570
+96 symbols, W = 32   40 symbols, W = 16  572         570
+97 symbols, W = 32   40 symbols, W = 32  1,078       1,077
+67 symbols, W = 24   40 symbols, W = 24  443         not run
+96 symbols, W = 24   40 symbols, W = 24  443         442
+===================  ==================  ==========  ============
+
+The start rule reads the bank count one cycle later than before, which
+adds one cycle where two free banks decide, and two where the held windows
+must reach their final and forward recursions.

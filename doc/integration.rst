@@ -40,9 +40,9 @@ rule package              rules/                              scripts/handoff_pa
 The run is named on the command line, and the database defaults to the flow's
 final database::
 
-  RUN=r18 make signoff
-  make handoff RUN=r18
-  make handoff HANDOFF_ODB=path/6_final.odb HANDOFF_GDS=path/6_final.gds RUN=r18
+  RUN=r52 make signoff
+  make handoff RUN=r52
+  make handoff HANDOFF_ODB=path/6_final.odb HANDOFF_GDS=path/6_final.gds RUN=r52
   make handoff-commit
 
 The target reads the abstract back through OpenROAD's LEF reader and compares
@@ -148,7 +148,7 @@ pclk   ss_100C_1v60  2.544     2.685      2.753     0.209
 pclk   ff_n40C_1v95  0.891     0.937      0.962     0.071
 =====  ============  ========  =========  ========  =========
 
-The SRAM clock pins lie between 0.23 ns before and 0.05 ns after the clk
+The SRAM clock pins lie between 0.32 ns before and 0.25 ns after the clk
 mean at ss. Skew at ss and insertion delay miss the block's limits (0.6 ns
 and 3.5 ns).
 
@@ -218,8 +218,9 @@ static IR drop, VSS         0.98% (17.7 mV) worst, at metric bank 2's ground
 The power figures replay the bench's workload into the final netlist, with
 the full-load window from 658.6 to 133,899.7 ns and the idle window (no
 burst, clocks running) from 156,476.2 to 176,476.2 ns, and the activity
-annotates all 415,535 pins. The IR figures are from the sign-off of run r52 with 6 mW per SRAM. The chip
-must hold its own share of the 3% limit on each rail above the block's pins.
+annotates all 415,535 pins. The IR figures are from the sign-off of run r52
+with 6 mW per SRAM. The chip must hold its own share of the 3% limit on each
+rail above the block's pins.
 
 Reserved tracks and rules
 -------------------------

@@ -134,7 +134,8 @@ bit              meaning
 ===============  ========================================================================
 CONFIG_LOADED    the core holds a complete set of settings since its last reset
 LOAD_PENDING     a set is waiting to cross or crossing to the core's pending copy (after a
-                 write, after presetn, and from the release of rst_n until the reload)
+                 write, after presetn, and from at most five pclk cycles after the release
+                 of rst_n until the reload)
 BUSY             a burst is open, or LLRs of an ended burst are still to be sent
 CFG_ERR          sticky: a write was refused
 FRAMING_ERR      sticky: a framing case of the table above

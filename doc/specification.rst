@@ -382,12 +382,12 @@ LANES   netlist          cells      standard-cell area (mm2)
 ======  ===============  =========  ==========================
 
 The plan is about 37,000 cells, and it is missed. The block is built with
-LANES = 3, the fewest lanes allowed, from a flat netlist, and the size check
-of release run r50 counts 104,484 cells. The reference unit (three phasor
-rotators and 2,432 survivor flip-flops) and the branch-metric lanes hold most
-of them, because the sky130hd mapping that meets the period builds their
-multipliers from nand2 and nand3 cells. The netlist has 10,869 flip-flops and
-286 inserted clock gates.
+LANES = 3, the fewest lanes allowed, from a flat netlist. The README's
+targets table gives the cell count of the current layout. The reference unit
+(three phasor rotators and 2,432 survivor flip-flops) and the branch-metric
+lanes hold most of them, because the sky130hd mapping that meets the period
+builds their multipliers from nand2 and nand3 cells. The synthesized netlist has 10,742
+flip-flops and 274 inserted clock gates beside the five unit gates (run r52).
 
 Outline
 ~~~~~~~
@@ -582,49 +582,32 @@ Budget
 
 The limits are 0.6 ns of skew and 3.5 ns of insertion delay over every sink,
 SRAM clock pins included, at ss_100C_1v60, and 150 ps of clock pin slew at
-tt_025C_1v80. The stage delays below are at ss on placement parasitics, each
-from a cell's clock pin to the latest load pin of its output net, in the tree
-of run r17 (4_cts.odb, ``scripts/clock_report.tcl``):
+tt_025C_1v80. The stage delays below are at ss on the extracted parasitics
+of the final database of run r52, each from a cell's clock pin to the latest
+load pin of its output net (``scripts/clock_report.tcl``):
 
 ==========  ======  ==========  ==========  ==========
 stage       cells   min (ns)    mean (ns)   max (ns)
 ==========  ======  ==========  ==========  ==========
-root        1       0.451       0.451       0.451
-trim        57      0.427       0.884       1.198
-unit gate   44      0.349       0.424       0.556
-free buf    13      0.302       0.364       0.494
-launch      57      0.322       0.639       1.017
-region      57      0.231       0.528       0.761
-node        219     0.211       0.343       0.459
-tap         794     0.201       0.291       0.376
-fine gate   3,974   0.280       0.328       0.418
-leaf buf    561     0.191       0.262       0.348
-SRAM buf    8       0.218       0.234       0.246
-test mux    1       0.632       0.632       0.632
+root        1       0.483       0.483       0.483
+trim        61      0.323       0.793       1.390
+unit gate   46      0.370       0.431       0.558
+free buf    15      0.318       0.406       0.530
+launch      61      0.400       0.653       1.022
+region      61      0.320       0.523       0.705
+node        234     0.209       0.332       0.446
+tap         812     0.199       0.286       0.359
+fine gate   4,007   0.280       0.328       0.418
+leaf buf    568     0.198       0.262       0.347
+delay       21      0.343       0.500       0.529
+SRAM buf    8       0.214       0.241       0.262
+test mux    1       0.646       0.646       0.646
 ==========  ======  ==========  ==========  ==========
 
-The farthest region sets the insertion delay. Its path is the root, the
-fastest trim, a unit gate, the launch buffer with a trunk of about 2 mm
-(1.0 ns), the region buffer behind that trunk's slow edge (0.75 ns), a node,
-a tap and a fine gate or leaf buffer, about 4.4 ns in all. In r17 the trims
-were chosen only once, before the tree was complete, and the region means
-spread from 3.06 to 4.41 ns. Neither limit is met at ss. On the same
-database:
-
-==========  ======  =========  =========  =========  =========
-clock       corner  min (ns)   mean (ns)  max (ns)   skew (ns)
-==========  ======  =========  =========  =========  =========
-clk         ss      3.059      3.964      4.467      1.408
-clk         ff      1.185      1.530      1.759      0.574
-pclk        ss      2.033      2.611      2.736      0.703
-pclk        ff      0.776      0.976      1.023      0.247
-==========  ======  =========  =========  =========  =========
-
-The SRAM clock pins lie between 0.31 ns before and 0.09 ns after the mean at
-ss. After the tree the repair leaves a setup slack of +0.047 ns and a hold
-slack of +0.110 ns. On the routed database with its extracted parasitics the
-latest sink is at 4.240 ns and the skew 1.261 ns at ss (run r17), and the
-integration notes give both corners. With the trims chosen a second time and the delay
-cells of the port registers and SRAM pins, the same placement gave a skew of
-0.612 ns at ss and 0.283 ns at ff, with the latest sink at 4.158 ns, at the
-clock-tree stage (run r21).
+The farthest regions set the insertion delay. Their launch buffers drive
+trunks of about 2.4 mm from the pin, and the root, a unit gate, the slowest
+launch and region stages and a node, a tap and a fine gate at their means add
+up to 3.59 ns before any trim, so the tree's structure misses the 3.5 ns
+limit at ss. Neither limit is met. The measured skew and insertion delay at
+both corners are in the README's targets table, and the integration notes
+give the insertion delay that the chip must balance against.

@@ -93,7 +93,7 @@ Open, by class (figures of r52, `signoff/pending`):
   the ECO kept their met2 (trial r51);
 - electrical: 3 slew results at ss, at the inputs of the region buffers at
   the ends of clk launch trunks, which the ECO step leaves to the clock tree
-  (review rows D27, D34, D37); the step mended the signal nets of r50's 62;
+  (review rows D27, D34, D37);
 - abstract: the pins carry no antenna values (ANTENNAGATEAREA,
   ANTENNADIFFAREA), so the chip's antenna check sees no gate behind them
   (integration notes, Open items);

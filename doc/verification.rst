@@ -43,7 +43,7 @@ back_to_back       Burst B is offered in the slot after the TLAST of burst A and
                    OBS_LEN and METRIC_SHIFT written while A runs. Decoy values
                    are written first, so the real ones are written while a set
                    is in transit. Burst C follows at another phase and OBS_LEN.
-short_last         Thirty-three bursts with llr_tready high. First eight bursts    R6, R7, R8, D1,
+short_last         Thirty-eight bursts with llr_tready high. First eight bursts    R6, R7, R8, D1,
                    with short last windows at W = 32 and 16, including the         D2, D39
                    65-then-70-symbol train and a one-symbol last window. Then a
                    train of eight one-window bursts of 1 to 32 symbols. Then six
@@ -52,7 +52,13 @@ short_last         Thirty-three bursts with llr_tready high. First eight bursts 
                    32, 20 and 20, W = 16 after 18, and W = 17 and 19 after 32.
                    Last a train of 48 and 40 symbols at W = 24, whose second
                    burst must be taken 8 cycles after the TLAST of the first
-                   once the banks of the W = 32 bursts are empty.
+                   once the banks of the W = 32 bursts are empty. Then five
+                   bursts that each end with TLAST on the last sample of
+                   symbol BURST_LEN (24 and 32 symbols at W = 32, one and 45
+                   at W = 16, 40 at W = 20), so LENGTH_ERR must stay clear.
+                   The TLAST of the one-symbol burst comes on the sample that
+                   would cut it, and the next burst's BURST_LEN is already
+                   loaded at each of these TLASTs.
                    Each burst's settings are loaded while the one before runs,
                    and it is offered in the slot after that burst's TLAST. Only
                    a train waits until the output of the bursts before it is
@@ -253,6 +259,19 @@ crossing's bypass inverted, apb_reset fails while framing still passes::
 
   [130318.665 ns] ERROR BURST_COUNT after presetn in test mode: read 00000000 from 018, expected 00000002 (mask ffffffff)
   FAIL apb_reset           0.1 s  BENCH FAIL 1 errors in run apb_reset
+
+A one-line fault outside the sign-off's draw, at ``sample_interface.sv:182``
+with the ``&&`` between the nonzero test of BURST_LEN and the symbol count
+made ``||``, sets LENGTH_ERR at the end of every burst with a nonzero
+BURST_LEN, including one that ends with TLAST at exactly BURST_LEN symbols.
+Such bursts come last in short_last, the one run with nonzero BURST_LEN in
+which no burst sets LENGTH_ERR, since framing, reset_settings and
+discard_start each cut or end a burst short. With the fault written into a
+copy of the RTL, short_last fails from zeros and from all ones, and the other
+eleven runs pass::
+
+  [1112134.700 ns] ERROR sticky STATUS bits 0100, expected 0000
+  FAIL short_last          0.5 s  BENCH FAIL 1 errors in run short_last
 
 Gate-level checks
 -----------------

@@ -161,6 +161,12 @@ def short_last():
     case.group(115)
     case.burst(48, Settings(bcjr_len=24), idle_before=True)
     case.burst(40, Settings(bcjr_len=24))
+
+    # Each burst ends with TLAST on the last sample of its symbol BURST_LEN, which sets no LENGTH_ERR. The
+    # one-symbol burst has its TLAST on the sample that would otherwise cut it.
+    case.group(116)
+    for length, window in [(24, 32), (32, 32), (1, 16), (45, 16), (40, 20)]:
+        case.burst(length, Settings(bcjr_len=window, burst_len=length))
     return case
 
 

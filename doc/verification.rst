@@ -57,8 +57,8 @@ short_last         Thirty-eight bursts with llr_tready high. First eight bursts 
                    symbol BURST_LEN (24 and 32 symbols at W = 32, one and 45
                    at W = 16, 40 at W = 20), so LENGTH_ERR must stay clear.
                    The TLAST of the one-symbol burst comes on the sample that
-                   would cut it, and the next burst's BURST_LEN is already
-                   loaded at each of these TLASTs.
+                   would cut it, and at the TLAST of each but the last the
+                   next burst's BURST_LEN is already loaded.
                    Each burst's settings are loaded while the one before runs,
                    and it is offered in the slot after that burst's TLAST. Only
                    a train waits until the output of the bursts before it is
